@@ -1,0 +1,338 @@
+.. ==========================================================================
+.. plan.rst : Pirapora-SRU specification
+.. ==========================================================================
+
+=============================
+Pirapora-SRU specification
+=============================
+
+1. Description
+==============
+
+Pirapora-SRU is a 2x luma super-resolution upscaler for one half of a
+1080p60 picture. It accepts 10-bit luma on an AXI4-Stream input and returns
+one 2x2 quad of 10-bit output pixels for every input pixel on a 40-bit
+AXI4-Stream output. Four 3x3 convolution layers run concurrently over line
+buffers, so no frame buffer is needed. Coefficients are written over APB3 and
+held in flops. The 288-bit write bus of the frame-compression decoder also
+crosses the block through two pipeline stations.
+
+The block is parameterized by ``CH``, the number of feature channels. The
+built value is given in section 9. ``CH`` = 4 is planned and 3 is accepted.
+
+The key figures are listed in the following table.
+
+==============================  =============================================
+Item                            Value
+==============================  =============================================
+Core clock ``clk``              1.06 GHz (943 ps)
+APB clock ``pclk``              200 MHz, asynchronous to ``clk``
+Input                           10-bit luma, one pixel per 3*CH cycles
+Output                          one quad (4 x 10 bits) per input pixel
+Picture width W                 1 to 1024 pixels (976 in use)
+Picture height H                1 to 2047 lines (1080 in use)
+Line buffers                    20 single-port SRAM macros
+Quad latency                    at most 72 cycles (section 3.5)
+Decoder bus latency             exactly 2 ``clk`` cycles
+==============================  =============================================
+
+2. Function
+===========
+
+2.1 Network
+-----------
+
+The picture is an H x W array ``x(r, c)`` of unsigned 10-bit values, with
+row r from 0 to H-1 and column c from 0 to W-1. Four layers are applied in
+turn, and every feature map has the size of the picture. The layers are
+listed in the following table.
+
+=====  ========  ===============  ================  ==========================
+Layer  Dilation  Input channels   Output channels   Output range
+=====  ========  ===============  ================  ==========================
+L1     1         1 (luma, 0..1023)  CH              signed 8-bit, -128..127
+L2     2         CH               CH                signed 8-bit, -128..127
+L3     4         CH               CH                signed 8-bit, -128..127
+L4     1         CH               4                 unsigned 10-bit, 0..1023
+=====  ========  ===============  ================  ==========================
+
+Output channel k of L4 at position (r, c) is quad position k of the output
+quad for input pixel (r, c). Quad position 0 is the top-left output pixel,
+1 the top-right, 2 the bottom-left and 3 the bottom-right.
+
+2.2 Convolution
+---------------
+
+For layer n with dilation d, input map ``in(i, r, c)`` and output channel o,
+the accumulator is
+
+.. code-block:: text
+
+   acc(o, r, c) = bias(o)
+                + sum over i, ky = 0..2, kx = 0..2 of
+                  w(o, i, ky, kx) * in(i, r + d*(ky-1), c + d*(kx-1))
+
+A tap outside the input map (row outside 0..H-1 or column outside 0..W-1)
+reads zero, so every layer is zero-padded at its own input. Weights are
+signed 8-bit. The bias is signed 16-bit and is added at the least
+significant bit. The sum is exact, since it fits in 22 signed bits at
+either value of CH.
+
+2.3 Activation and requantization
+---------------------------------
+
+Each accumulator passes through PReLU and requantization, with per-channel
+settings ``slope`` (signed 8-bit, value slope/128), ``mult`` (unsigned
+16-bit) and ``shift`` (0 to 31). All shifts are arithmetic, so they round
+toward minus infinity.
+
+.. code-block:: text
+
+   p = acc                      if acc >= 0
+   p = (acc * slope) >>> 7      if acc <  0
+   t = p * mult
+   u = (t + 2**(shift-1)) >>> shift   if shift > 0
+   u = t                              if shift = 0
+   y = clamp(u, -128, 127)      for L1, L2 and L3
+   y = clamp(u, 0, 1023)        for L4
+
+The rounding adds one half and truncates, so halves round up. The reference
+model in ``model/`` is the executable form of sections 2.2 and 2.3.
+
+3. Pacing
+=========
+
+3.1 Slots
+---------
+
+All layers share one slot counter. A slot lasts 3*CH cycles (12 at CH = 4).
+A frame runs slots (R, C) for R from 0 to H+7 and C from 0 to W+7 in raster
+order. A slot with R < H and C < W consumes input pixel (R, C). Every other
+slot is a padding slot, which consumes nothing. In slot (R, C) each layer
+computes one output position, as listed in the following table. A layer
+whose position lies outside the map produces nothing in that slot.
+
+=====  ==================  ======================
+Layer  Position computed   Newest input used
+=====  ==================  ======================
+L1     (R-1, C-1)          pixel (R, C)
+L2     (R-3, C-3)          L1 output (R-1, C-1)
+L3     (R-7, C-7)          L2 output (R-3, C-3)
+L4     (R-8, C-8)          L3 output (R-7, C-7)
+=====  ==================  ======================
+
+A line takes (W+8)*3*CH cycles, which is 11,808 cycles (11.14 us) at
+W = 976 and CH = 4, against a line time of 14.81 us. A frame takes
+(H+8)*(W+8)*3*CH cycles (12.1 ms at H = 1080), and its eight padding rows
+take 89 us of the 667 us vertical blanking.
+
+3.2 Slot start
+--------------
+
+A slot starts when all of the following hold:
+
+* at least 3*CH cycles have passed since the previous slot started,
+* the input register holds the slot's pixel, or the slot is a padding slot,
+* the output FIFO has a free entry for every quad already in flight and for
+  the quad of this slot.
+
+An engine never stalls inside a slot. Padding slots start without waiting
+for input.
+
+3.3 Layer windows
+-----------------
+
+Each layer runs the 3*CH steps of a slot in its own window of 3*CH cycles,
+which begins a fixed number of cycles after the slot start. In each step
+the engine multiplies one kernel row (three taps) of one input channel by
+the weights of every output channel. Steps run oldest kernel row first, so
+the row that holds the newest sample comes last, and within a row input
+channel 0 comes first. L1 has one input channel and uses three steps of its
+window. The offsets that the RTL uses are listed in section 3.6.
+
+3.4 Input and output
+--------------------
+
+The input register holds one pixel and there is no skid entry.
+``s_axis_tready`` is raised again only after a slot has taken the pixel in
+the register, so a pixel waits at most 3*CH-1 cycles for its slot. The
+output FIFO holds eight quads. ``s_axis_tready`` and ``m_axis_tvalid`` are
+driven from registers.
+
+3.5 Latency
+-----------
+
+The latency of a quad is counted from the arrival of the last pixel of its
+17x17 field to the output handshake of the quad. The field of the quad at
+(r, c) ends at position (r+8, c+8). A real pixel arrives at its input
+handshake. A padding pixel arrives 3*CH cycles after the arrival of the
+slot before it in slot order, so that a padding slot counts as starting
+without delay. At most 72 cycles are allowed.
+
+The budget at CH = 4 is at most 11 cycles of waiting, 1 for the input
+register, the layer windows of section 3.6 and 2 cycles for the output.
+Because the last nine quads of a line share one last real pixel, and L4
+delivers one quad every 12 cycles, quads near the right and bottom borders
+cannot meet the limit counted from real pixels alone. Interior quads, whose
+fields hold only real pixels, are reported separately.
+
+3.6 Window offsets
+------------------
+
+The offsets are set by the RTL and are given here for CH = 4 as built.
+Cycle 0 is the cycle in which the slot starts.
+
+To be completed with the RTL.
+
+4. Framing
+==========
+
+4.1 Normal frames
+-----------------
+
+A frame begins with the pixel whose ``s_axis_tuser`` is 1. The last pixel
+of every line has ``s_axis_tlast`` = 1 and no other pixel has it. W and H
+are copied from their registers when slot (0, 0) of a frame starts, and
+every counter and mask of the frame uses these copies, so a new size takes
+effect at the next frame.
+
+On the output, ``m_axis_tuser`` is 1 on quad (0, 0) and ``m_axis_tlast`` is
+1 on the last quad of every line, C = W-1.
+
+Slot (0, 0) of a frame starts only after the last quad of the previous
+frame has entered the output FIFO. A pixel with ``s_axis_tuser`` = 1 that
+arrives earlier waits in the input register.
+
+4.2 Between frames
+------------------
+
+Outside a frame the block accepts pixels and discards them until one
+arrives with ``s_axis_tuser`` = 1. The same holds after the core reset is
+released.
+
+4.3 Framing errors
+------------------
+
+A framing error is one of the following, seen on a pixel of a frame:
+
+* ``s_axis_tuser`` = 1 on a pixel other than (0, 0),
+* ``s_axis_tlast`` = 1 on a pixel with C /= W-1,
+* ``s_axis_tlast`` = 0 on a pixel with C = W-1.
+
+On a framing error the pixel is not given a slot, and the frame is
+abandoned. STATUS.FRAME_ERROR is set. Slots that have started complete,
+and their quads leave the block. No further slot of the frame starts. The
+block then discards pixels up to the next one with ``s_axis_tuser`` = 1,
+which starts a new frame at slot (0, 0). A pixel that caused the error
+with ``s_axis_tuser`` = 1 is itself that pixel, so it is kept. The quads
+that leave are exactly those whose position (r, c) has slot (r+8, c+8)
+before the slot of the erroneous pixel in slot order.
+
+4.4 Coefficient updates
+-----------------------
+
+While CTRL.UPDATE is 1, a pixel with ``s_axis_tuser`` = 1 that would start
+a frame starts a discarded frame instead. Its pixels are accepted and
+dropped up to the next pixel with ``s_axis_tuser`` = 1, no quad is output,
+and STATUS.FRAME_DROPPED is set. Software sets CTRL.UPDATE before it writes
+a new coefficient set and clears it afterwards, so no frame is computed
+from a partly written set.
+
+5. Registers
+============
+
+The register map is given in the Pirapora-SRU interface specification,
+section 3. Coefficients are held in core-domain flops without reset. Each
+32-bit coefficient word has its own clock gate. Control registers are reset
+by ``rst_n``.
+
+A frame-busy status bit is set when slot (0, 0) of a frame starts and
+cleared when the last quad of the frame enters the output FIFO, or when an
+abandoned frame has drained. A coefficient write while it is set completes
+with ``apb_pslverr`` = 1 and has no effect, so a frame never mixes old and
+new coefficients.
+
+6. Clocks, resets and test
+==========================
+
+6.1 Clocks
+----------
+
+``clk`` clocks everything except the APB port, which runs on ``pclk``. APB
+accesses to core registers cross into the ``clk`` domain through a
+four-phase request and acknowledge. Address and data stay in ``pclk``
+registers while the request is high, and the core samples them only after
+the synchronized request rises.
+
+6.2 Resets
+----------
+
+Each reset is asserted asynchronously into a two-flop synchronizer on its
+own clock. Two more flops on the same clock follow the synchronizer, and
+their output resets every other flop of the domain synchronously. The
+assertion therefore reaches all logic on one clock edge and is timed like
+any other path. ``s_axis_tready`` and ``m_axis_tvalid`` are registers that
+this reset clears. With ``scan_mode`` = 1 each synchronizer passes its
+reset input straight through.
+
+The behaviour of each domain under a reset of its own is listed in the
+following table.
+
+===============  ===========================================================
+Reset            Effect
+===============  ===========================================================
+``rst_n``        The core stops within three ``clk`` cycles. Quads in flight
+                 and the FIFO are lost, ``s_axis_tready`` and
+                 ``m_axis_tvalid`` are 0, control registers return to their
+                 reset values and coefficients keep theirs. After release the
+                 block discards pixels until a start of frame.
+``presetn``      The APB port returns to idle. The core keeps running. An
+                 access in flight is either performed once in the core or
+                 not at all, and the core acknowledges it as usual.
+===============  ===========================================================
+
+The decoder stations have no reset and pass ``dec_in`` to ``dec_out`` in
+exactly two cycles through a core reset.
+
+6.3 APB access during a core reset
+----------------------------------
+
+While the core domain is in reset, an APB access to a core register
+completes with ``apb_pslverr`` = 1 and has no effect. The APB side sees the
+core's reset through a synchronizer, so an access that starts within three
+``pclk`` cycles after the core reset is released may still get this
+response, and a write in flight when ``rst_n`` asserts may have been
+performed although it returns ``apb_pslverr`` = 1.
+
+6.4 Test
+--------
+
+Every flop except the two synchronizer stages of each reset is on a scan
+chain, inserted after synthesis. Eight chains on ``clk`` are balanced
+within 5% and a ninth holds every ``pclk`` flop. ASAP7's scan flop has an
+inverted output, so the chains invert. Clock gates are ICGs with
+``scan_en`` on the test enable.
+
+7. Memories
+===========
+
+Each line buffer keeps one word per column, holding the rows that its layer
+still needs. Column c is in bank c[1:0] at address c[9:2]. In each slot the
+bank that holds the layer's newest input column reads the word two cycles
+before the layer's window, captures it in the next cycle and keeps it for
+four slots. Once the new sample is complete, the bank writes the word back
+shifted by one row, with the new sample on top. A bank accesses a column
+only where it lies in 0 to W-1, in every row including the padding rows.
+The buffers are listed in the following table.
+
+=====  ===============  ==========================  ===========================
+Layer  Rows x bits      Macros                      Tap rows sent to the engine
+=====  ===============  ==========================  ===========================
+L1     2 x 10           4 x fakeram7_256x32         r-1, r-2
+L2     4 x 8*CH         4 x fakeram_256x128         r-2, r-4
+L3     8 x 8*CH         8 x fakeram_256x128         r-4, r-8
+L4     2 x 8*CH         4 x fakeram_256x64          r-1, r-2
+=====  ===============  ==========================  ===========================
+
+Rows above the top of the frame are masked by the row count, not cleared.
+The clock of each bank is gated and runs only in its read and write cycles.
