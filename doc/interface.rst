@@ -85,11 +85,14 @@ In functional operation ``scan_en`` and ``scan_mode`` are 0.
 ---------
 
 A pixel is transferred in a cycle in which ``s_axis_tvalid`` and
-``s_axis_tready`` are both 1. ``s_axis_tready`` is 1 while the input
-register is empty and the core is out of reset. After a transfer it stays
-0 until a slot has taken the pixel, which is at most 3*CH-1 cycles when
-slots are not held up by the output. Outside a frame every pixel is
-accepted and discarded until one with ``s_axis_tuser`` = 1 arrives.
+``s_axis_tready`` are both 1. Within a frame ``s_axis_tready`` is 1 while
+the input register is empty and the next slot consumes a pixel, so it is 0
+through the eight padding slots at the end of each line and through the
+padding rows. With the source always valid and the sink always ready,
+consecutive pixels of a line are accepted exactly 3*CH cycles apart.
+Outside a frame every pixel is accepted and discarded until one with
+``s_axis_tuser`` = 1 arrives, except while the previous frame drains.
+``s_axis_tready`` is 0 while the core is in reset.
 
 2.2 Output
 ----------
@@ -126,7 +129,7 @@ Address     Name             Access  Reset      Fields
 0x004       STATUS           RO/W1C  0          [0] FRAME_BUSY (RO), [1] FRAME_ERROR,
                                                 [2] FRAME_DROPPED
 0x008       WIDTH            RW      976        [10:0] W, 1 to 1024
-0x00C       HEIGHT           RW      1080       [10:0] H, 1 to 2047
+0x00C       HEIGHT           RW      1080       [10:0] H, 1 to 2040
 0x010       INFO             RO      CH         [3:0] CH
 0x014       APB_STATUS       RO      -          [0] CORE_RESET
 0x100       L1 weights       RW      none       section 3.3
@@ -153,7 +156,7 @@ frame has drained. FRAME_ERROR is set on a framing error and FRAME_DROPPED
 when a frame is discarded under CTRL.UPDATE. Both are cleared by writing 1
 to them. When a set and a clear meet in one cycle, the set wins.
 
-A write of W outside 1 to 1024 or of H outside 1 to 2047 completes with
+A write of W outside 1 to 1024 or of H outside 1 to 2040 completes with
 ``apb_pslverr`` = 1 and has no effect. A write to INFO, to APB_STATUS or to
 STATUS bit 0 alone has no effect and completes with ``apb_pslverr`` = 0 for
 STATUS and 1 for INFO and APB_STATUS.
@@ -242,8 +245,8 @@ cycles after ``rst_n`` is released     ``apb_pslverr`` = 1 and no effect.
                                        pixel follows the release.
 ``m_axis_tready`` low with quads in    Quads wait in the FIFO. Slots stop
 flight                                 starting when the FIFO could overflow.
-First pixel of a frame while the       The pixel waits in the input register until
-previous frame's last quad is in       that quad has entered the FIFO.
+First pixel of a frame while the       ``s_axis_tready`` stays 0 until that quad
+previous frame's last quad is in       has entered the FIFO.
 flight
 Framing error                          Specification, section 4.3.
 =====================================  ===========================================

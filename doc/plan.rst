@@ -30,7 +30,7 @@ APB clock ``pclk``              200 MHz, asynchronous to ``clk``
 Input                           10-bit luma, one pixel per 3*CH cycles
 Output                          one quad (4 x 10 bits) per input pixel
 Picture width W                 1 to 1024 pixels (976 in use)
-Picture height H                1 to 2047 lines (1080 in use)
+Picture height H                1 to 2040 lines (1080 in use)
 Line buffers                    20 single-port SRAM macros
 Quad latency                    at most 72 cycles (section 3.5)
 Decoder bus latency             exactly 2 ``clk`` cycles
@@ -153,11 +153,16 @@ window. The offsets that the RTL uses are listed in section 3.6.
 3.4 Input and output
 --------------------
 
-The input register holds one pixel and there is no skid entry.
-``s_axis_tready`` is raised again only after a slot has taken the pixel in
-the register, so a pixel waits at most 3*CH-1 cycles for its slot. The
-output FIFO holds eight quads. ``s_axis_tready`` and ``m_axis_tvalid`` are
-driven from registers.
+The input register holds one pixel and there is no skid entry. Within a
+frame, ``s_axis_tready`` is raised only after a slot has started whose
+successor consumes a pixel, and only once the register is empty. The pixel
+for slot (R, 0) is therefore accepted during the last padding slot of line
+R-1, and no pixel waits more than 3*CH-1 cycles for its slot. Between
+frames ``s_axis_tready`` is 0 while the previous frame drains. The output
+FIFO holds eight quads. ``s_axis_tready`` and ``m_axis_tvalid`` are driven
+from registers.
+
+H is limited to 2040, so that the slot rows up to H+7 count in 11 bits.
 
 3.5 Latency
 -----------
@@ -180,9 +185,44 @@ fields hold only real pixels, are reported separately.
 ------------------
 
 The offsets are set by the RTL and are given here for CH = 4 as built.
-Cycle 0 is the cycle in which the slot starts.
+Cycle 0 is the cycle in which the slot starts. A bank access takes effect
+on the clock edge at the end of the cycle given. The window of a layer is
+the run of cycles in which its engine loads the taps of its steps, one step
+per cycle, and the steps are multiplied and summed in the two cycles that
+follow each load.
 
-To be completed with the RTL.
+The offsets of each layer are listed in the following table.
+
+=====  =========  ========  ================  ==========  ===============
+Layer  Bank read  Window    Newest-row steps  Write-back  Output channels
+=====  =========  ========  ================  ==========  ===============
+L1     1          3 to 5    5                 7           12 to 15
+L2     2          4 to 15   12 to 15          17          22 to 25
+L3     12         14 to 25  22 to 25          27          32 to 35
+L4     22         24 to 35  32 to 35          37          42 to 45
+=====  =========  ========  ================  ==========  ===============
+
+The bank captures the word in the cycle after the read. Channel c of a
+layer's output leaves in the first output cycle plus c, and the next layer
+loads it as a tap in that same cycle, in its newest-row step for input
+channel c. The quad enters the output FIFO at the end of cycle 45, and
+``m_axis_tvalid`` can rise in cycle 46.
+
+At CH = 3 the windows begin in cycles 3, 6, 15 and 24, the bank reads are
+in cycles 1, 4, 13 and 22, the first output channels leave in cycles 12,
+21, 30 and 39, and the quad enters the FIFO at the end of cycle 42.
+
+The latency budget at CH = 4 is given in the following table.
+
+=====================================  ======
+Item                                   Cycles
+=====================================  ======
+Wait for the slot, at most             11
+Input register                         1
+Slot start to FIFO entry               46
+FIFO entry to output handshake         1
+Total, at most                         59
+=====================================  ======
 
 4. Framing
 ==========
@@ -201,7 +241,7 @@ On the output, ``m_axis_tuser`` is 1 on quad (0, 0) and ``m_axis_tlast`` is
 
 Slot (0, 0) of a frame starts only after the last quad of the previous
 frame has entered the output FIFO. A pixel with ``s_axis_tuser`` = 1 that
-arrives earlier waits in the input register.
+arrives earlier is held off by ``s_axis_tready`` = 0.
 
 4.2 Between frames
 ------------------

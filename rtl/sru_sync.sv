@@ -1,0 +1,27 @@
+// ==========================================================================
+// sru_sync.sv : two-flop level synchronizer
+// ==========================================================================
+
+module sru_sync #(
+  parameter int               WIDTH       = 1,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic [WIDTH-1:0] async_in,
+  output logic [WIDTH-1:0] sync_out
+);
+
+  logic [WIDTH-1:0] meta;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      meta     <= RESET_VALUE;
+      sync_out <= RESET_VALUE;
+    end else begin
+      meta     <= async_in;
+      sync_out <= meta;
+    end
+  end
+
+endmodule
