@@ -17,16 +17,16 @@ sampled and launched on the rising edge of the clock in the last column.
 
 The west edge carries the input stream and the decoder bus input.
 
-=====================  =====  =====  ==============================================
-Port                   Dir    Clock  Function
-=====================  =====  =====  ==============================================
-``s_axis_tdata[9:0]``  in     clk    luma sample, unsigned
-``s_axis_tvalid``      in     clk    sample valid
-``s_axis_tready``      out    clk    input register empty, driven from a register
-``s_axis_tlast``       in     clk    last pixel of a line
-``s_axis_tuser``       in     clk    first pixel of a frame
-``dec_in[287:0]``      in     clk    decoder bus word, every cycle
-=====================  =====  =====  ==============================================
+======================  =====  =====  ==============================================
+Port                    Dir    Clock  Function
+======================  =====  =====  ==============================================
+``s_axis_tdata[9:0]``   in     clk    luma sample, unsigned
+``s_axis_tvalid``       in     clk    sample valid
+``s_axis_tready``       out    clk    input register empty, driven from a register
+``s_axis_tlast``        in     clk    last pixel of a line
+``s_axis_tuser``        in     clk    first pixel of a frame
+``dec_in[287:0]``       in     clk    decoder bus word, every cycle
+======================  =====  =====  ==============================================
 
 1.2 East edge
 -------------
@@ -35,16 +35,16 @@ The east edge carries the output stream and the decoder bus output. The
 bits of ``dec_out`` lie in the same order and at the same heights as those
 of ``dec_in``.
 
-=====================  =====  =====  ==============================================
-Port                   Dir    Clock  Function
-=====================  =====  =====  ==============================================
-``m_axis_tdata[39:0]`` out    clk    quad, position k in bits 10k+9 to 10k
-``m_axis_tvalid``      out    clk    quad valid, driven from a register
-``m_axis_tready``      in     clk    sink ready
-``m_axis_tlast``       out    clk    last quad of a line
-``m_axis_tuser``       out    clk    first quad of a frame
-``dec_out[287:0]``     out    clk    ``dec_in`` delayed by exactly two cycles
-=====================  =====  =====  ==============================================
+======================  =====  =====  ==============================================
+Port                    Dir    Clock  Function
+======================  =====  =====  ==============================================
+``m_axis_tdata[39:0]``  out    clk    quad, position k in bits 10k+9 to 10k
+``m_axis_tvalid``       out    clk    quad valid, driven from a register
+``m_axis_tready``       in     clk    sink ready
+``m_axis_tlast``        out    clk    last quad of a line
+``m_axis_tuser``        out    clk    first quad of a frame
+``dec_out[287:0]``      out    clk    ``dec_in`` delayed by exactly two cycles
+======================  =====  =====  ==============================================
 
 Quad position 0 is the top-left output pixel, 1 the top-right, 2 the
 bottom-left and 3 the bottom-right.
@@ -55,26 +55,26 @@ bottom-left and 3 the bottom-right.
 The south edge carries the APB3 port, the clocks, the resets and the scan
 ports.
 
-=====================  =====  =====  ==============================================
-Port                   Dir    Clock  Function
-=====================  =====  =====  ==============================================
-``apb_paddr[11:0]``    in     pclk   byte address, bits 1 and 0 ignored
-``apb_psel``           in     pclk   select
-``apb_penable``        in     pclk   access phase
-``apb_pwrite``         in     pclk   write
-``apb_pwdata[31:0]``   in     pclk   write data
-``apb_prdata[31:0]``   out    pclk   read data, valid with ``apb_pready``
-``apb_pready``         out    pclk   end of the access phase
-``apb_pslverr``        out    pclk   error response, valid with ``apb_pready``
-``clk``                in     -      core clock, 943 ps
-``pclk``               in     -      APB clock, 5 ns, asynchronous to ``clk``
-``rst_n``              in     async  core reset, active low
-``presetn``            in     async  APB reset, active low
-``scan_en``            in     -      scan shift enable, also the clock-gate test enable
-``scan_mode``          in     -      test mode, bypasses the reset synchronizers
-``scan_in[8:0]``       in     -      scan chain inputs
-``scan_out[8:0]``      out    -      scan chain outputs
-=====================  =====  =====  ==============================================
+======================  =====  =====  ==============================================
+Port                    Dir    Clock  Function
+======================  =====  =====  ==============================================
+``apb_paddr[11:0]``     in     pclk   byte address, bits 1 and 0 ignored
+``apb_psel``            in     pclk   select
+``apb_penable``         in     pclk   access phase
+``apb_pwrite``          in     pclk   write
+``apb_pwdata[31:0]``    in     pclk   write data
+``apb_prdata[31:0]``    out    pclk   read data, valid with ``apb_pready``
+``apb_pready``          out    pclk   end of the access phase
+``apb_pslverr``         out    pclk   error response, valid with ``apb_pready``
+``clk``                 in     -      core clock, 943 ps
+``pclk``                in     -      APB clock, 5 ns, asynchronous to ``clk``
+``rst_n``               in     async  core reset, active low
+``presetn``             in     async  APB reset, active low
+``scan_en``             in     -      scan shift enable, also the clock-gate test enable
+``scan_mode``           in     -      test mode, bypasses the reset synchronizers
+``scan_in[8:0]``        in     -      scan chain inputs
+``scan_out[8:0]``       out    -      scan chain outputs
+======================  =====  =====  ==============================================
 
 In functional operation ``scan_en`` and ``scan_mode`` are 0.
 
@@ -118,26 +118,28 @@ stations have no reset, so the first two words after power-up are unknown.
 -------
 
 Registers are 32 bits wide and word aligned. Unused bits read 0 and are
-ignored on writes. The map is given in the following table. Every address
+ignored on writes, so a write of 0x805 to WIDTH sets W = 5.
+``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` are driven from
+registers and are 0 outside the cycle that ends an access. The map is given in the following table. Every address
 not listed, including coefficient words beyond the counts of section 3.3,
 completes with ``apb_pslverr`` = 1, reads 0 and is not written.
 
-==========  ===============  ======  =========  =======================================
-Address     Name             Access  Reset      Fields
-==========  ===============  ======  =========  =======================================
-0x000       CTRL             RW      0          [0] UPDATE
-0x004       STATUS           RO/W1C  0          [0] FRAME_BUSY (RO), [1] FRAME_ERROR,
-                                                [2] FRAME_DROPPED
-0x008       WIDTH            RW      976        [10:0] W, 1 to 1024
-0x00C       HEIGHT           RW      1080       [10:0] H, 1 to 2040
-0x010       INFO             RO      CH         [3:0] CH
-0x014       APB_STATUS       RO      -          [0] CORE_RESET
-0x100       L1 weights       RW      none       section 3.3
-0x200       L2 weights       RW      none       section 3.3
-0x300       L3 weights       RW      none       section 3.3
-0x400       L4 weights       RW      none       section 3.3
-0x500       Channel settings RW      none       section 3.4
-==========  ===============  ======  =========  =======================================
+==========  ================  ======  =========  =======================================
+Address     Name              Access  Reset      Fields
+==========  ================  ======  =========  =======================================
+0x000       CTRL              RW      0          [0] UPDATE
+0x004       STATUS            RO/W1C  0          [0] FRAME_BUSY (RO), [1] FRAME_ERROR,
+                                                 [2] FRAME_DROPPED
+0x008       WIDTH             RW      976        [10:0] W, 1 to 1024
+0x00C       HEIGHT            RW      1080       [10:0] H, 1 to 2040
+0x010       INFO              RO      CH         [3:0] CH
+0x014       APB_STATUS        RO      -          [0] CORE_RESET
+0x100       L1 weights        RW      none       section 3.3
+0x200       L2 weights        RW      none       section 3.3
+0x300       L3 weights        RW      none       section 3.3
+0x400       L4 weights        RW      none       section 3.3
+0x500       Channel settings  RW      none       section 3.4
+==========  ================  ======  =========  =======================================
 
 APB_STATUS is held in the ``pclk`` domain. CORE_RESET is 1 while the APB
 side sees the core domain in reset. Every other register is in the ``clk``
@@ -185,7 +187,7 @@ the last word beyond the count read 0 and are not written.
 
 Each output channel o of layer n (n = 1 to 4) has two words, at
 0x500 + 0x40*(n-1) + 8*o and 4 bytes above. L1 to L3 have CH channels and
-L4 has four. The fields are given in the following table.
+L4 has four. Words of channels beyond these counts are unmapped. The fields are given in the following table.
 
 ========  ========  ========================================================
 Word      Bits      Field

@@ -47,14 +47,14 @@ row r from 0 to H-1 and column c from 0 to W-1. Four layers are applied in
 turn, and every feature map has the size of the picture. The layers are
 listed in the following table.
 
-=====  ========  ===============  ================  ==========================
-Layer  Dilation  Input channels   Output channels   Output range
-=====  ========  ===============  ================  ==========================
-L1     1         1 (luma, 0..1023)  CH              signed 8-bit, -128..127
-L2     2         CH               CH                signed 8-bit, -128..127
-L3     4         CH               CH                signed 8-bit, -128..127
-L4     1         CH               4                 unsigned 10-bit, 0..1023
-=====  ========  ===============  ================  ==========================
+=====  ========  ==================  ================  ==========================
+Layer  Dilation  Input channels      Output channels   Output range
+=====  ========  ==================  ================  ==========================
+L1     1         1 (luma, 0..1023)   CH                signed 8-bit, -128..127
+L2     2         CH                  CH                signed 8-bit, -128..127
+L3     4         CH                  CH                signed 8-bit, -128..127
+L4     1         CH                  4                 unsigned 10-bit, 0..1023
+=====  ========  ==================  ================  ==========================
 
 Output channel k of L4 at position (r, c) is quad position k of the output
 quad for input pixel (r, c). Quad position 0 is the top-left output pixel,
@@ -175,7 +175,8 @@ slot before it in slot order, so that a padding slot counts as starting
 without delay. At most 72 cycles are allowed.
 
 The budget at CH = 4 is at most 11 cycles of waiting, 1 for the input
-register, the layer windows of section 3.6 and 2 cycles for the output.
+register, 46 from the slot start to the output FIFO (section 3.6) and 1 for
+the output, 59 in all.
 Because the last nine quads of a line share one last real pixel, and L4
 delivers one quad every 12 cycles, quads near the right and bottom borders
 cannot meet the limit counted from real pixels alone. Interior quads, whose
@@ -264,7 +265,9 @@ abandoned. STATUS.FRAME_ERROR is set. Slots that have started complete,
 and their quads leave the block. No further slot of the frame starts. The
 block then discards pixels up to the next one with ``s_axis_tuser`` = 1,
 which starts a new frame at slot (0, 0). A pixel that caused the error
-with ``s_axis_tuser`` = 1 is itself that pixel, so it is kept. The quads
+with ``s_axis_tuser`` = 1 is itself that pixel, so it is kept. A first
+pixel whose ``s_axis_tlast`` is wrong (it must be 1 exactly when W = 1) is
+also a framing error. That pixel is dropped and no slot starts. The quads
 that leave are exactly those whose position (r, c) has slot (r+8, c+8)
 before the slot of the erroneous pixel in slot order.
 
@@ -274,7 +277,9 @@ before the slot of the erroneous pixel in slot order.
 While CTRL.UPDATE is 1, a pixel with ``s_axis_tuser`` = 1 that would start
 a frame starts a discarded frame instead. Its pixels are accepted and
 dropped up to the next pixel with ``s_axis_tuser`` = 1, no quad is output,
-and STATUS.FRAME_DROPPED is set. Software sets CTRL.UPDATE before it writes
+and STATUS.FRAME_DROPPED is set. A discarded frame does not set
+STATUS.FRAME_BUSY, so coefficient writes are accepted during it. CTRL.UPDATE
+is sampled when slot (0, 0) would start. Software sets CTRL.UPDATE before it writes
 a new coefficient set and clears it afterwards, so no frame is computed
 from a partly written set.
 

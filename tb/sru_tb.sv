@@ -325,6 +325,28 @@ module sru_tb;
     end
   end
 
+  // pready may only end an access phase, so an access cut by presetn must
+  // never be answered later
+  // The edge at which the master drops an access is left out, since pready
+  // may already be high then, and so are the first four edges of a presetn,
+  // which takes effect through its synchronizer.
+  int apb_reset_edges = 0;
+  int apb_low_edges   = 0;
+  bit apb_was_idle    = 1'b0;
+
+  always @(posedge pclk) begin
+    if (!presetn && apb_reset_edges < 3)
+      apb_reset_edges <= apb_reset_edges + 1;
+    if (!presetn)
+      apb_low_edges <= apb_low_edges + 1;
+    else
+      apb_low_edges <= 0;
+    apb_was_idle <= !apb_psel;
+    if (apb_reset_edges >= 3 && (presetn || apb_low_edges >= 4) && apb_was_idle && !apb_psel
+        && apb_pready === 1'b1)
+      fail("apb_pready is 1 with no access in progress");
+  end
+
   always @(posedge pclk) begin
     if (!rst_n)
       pclk_edges_since_release <= 0;
@@ -1277,16 +1299,16 @@ module sru_tb;
       fail($sformatf("APB_STATUS: pslverr %b, %08h, %0d wait states, expected 0, 0 and none",
                      error, data, waits));
 
-    // Coefficients, and bits beyond each field
+    // Coefficients, each bit in both values, and bits beyond each field
     write_coefficients(0);
     check_coefficients(0);
     for (int i = 0; i < coef_count[0]; i++) begin
       line = coef_line(0, i);
       mask = coef_mask(line[43:32]);
-      if (mask != ALL_BITS) begin
-        apb_write(line[43:32], line[31:0] | ~mask, 1'b0);
-        apb_check(line[43:32], line[31:0] & mask, ALL_BITS, 1'b0);
-      end
+      apb_write(line[43:32], ~line[31:0], 1'b0);
+      apb_check(line[43:32], ~line[31:0] & mask, ALL_BITS, 1'b0);
+      apb_write(line[43:32], line[31:0] | ~mask, 1'b0);
+      apb_check(line[43:32], line[31:0] & mask, ALL_BITS, 1'b0);
     end
 
     // Address bits 1 and 0 are ignored
