@@ -3,7 +3,7 @@
 // ==========================================================================
 
 module sru #(
-  parameter int CH = 4
+  parameter int CH = 3
 ) (
   // West edge
   input  logic [9:0]   s_axis_tdata,
