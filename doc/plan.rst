@@ -381,3 +381,115 @@ L4     2 x 8*CH         4 x fakeram_256x64          r-1, r-2
 
 Rows above the top of the frame are masked by the row count, not cleared.
 The clock of each bank is gated and runs only in its read and write cycles.
+
+8. Physical design
+==================
+
+8.1 Floorplan
+-------------
+
+The block is a strip about three times as wide as tall, with data flowing
+from west to east. The twenty macros form one band 84 um high along the
+north core edge, in layer order from west to east. L1 has two stacks of two
+fakeram7_256x32, L2 four fakeram_256x128, L3 eight fakeram_256x128 and L4
+two stacks of two fakeram_256x64. The pins of a macro lie on one vertical
+edge, so macros are paired with their pin edges facing one logic channel of
+10.8 um. The west macro of a pair is mirrored (FN) and the east one is not
+(N), and both macros of an L3 bank face the same channel. Each macro
+carries a hard placement blockage over itself and a 1.08 um halo.
+
+The logic band lies along the south edge, under the macros. Each engine and
+its coefficient registers are placed under their own buffers, the control
+unit and the APB port near the middle of the south edge, the input logic at
+the west end and the output FIFO at the east end.
+
+The pins are listed in the following table.
+
+=======  =====  ==========================================================
+Edge     Layer  Pins
+=======  =====  ==========================================================
+West     M4     ``dec_in`` across the height of the macro band, 0.288 um
+                apart, and the input stream in the middle of the logic band
+East     M4     ``dec_out`` at the heights of ``dec_in``, bit for bit, and
+                the output stream in the middle of the logic band
+South    M5     APB, clocks, resets and scan ports
+=======  =====  ==========================================================
+
+The decoder bus enters and leaves at the height of the macro band. Station A
+is placed near the west pins and station B near the east pins, and the bus
+runs between them over the macros, which block only M1 to M4.
+
+8.2 Clocks
+----------
+
+``clk`` enters at the south edge. The clock tree carries the SRAM clock
+pins on the same tree as the flops, about 25 ps ahead of them, since the
+macros need 50 ps of hold at FF. Registers on port paths (both decoder
+stations, the stream registers at either end and the APB port) must lie
+within 30 ps of the mean arrival at every corner. ``pclk`` has its own
+small tree near the APB port.
+
+8.3 Power grid
+--------------
+
+The grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, M7
+straps at 10.8 um and an M8 and M9 mesh at 25 um, and M8 and M9 carry no
+signals. Each macro receives M5 straps down to its M4 supply pins. Static
+drop is at most 3% per rail, with 2.0 mW for each 256x128 macro and 1.2 mW
+for each smaller macro, fed at points on a 50 um grid on M9.
+
+8.4 Threshold voltages
+----------------------
+
+LVT is used for flops, clock buffers and most logic. SLVT is used only
+where a path needs it, for at most 28% of the cells, and RVT is allowed for
+hold buffers.
+
+9. Sizes and margins
+====================
+
+9.1 Cells and area
+------------------
+
+The feature channel count was set from flat synthesis with the flow's own
+settings at 943 ps, at both accepted values, as shown in the following
+table. CH = 3 lies nearer the planned 50,000 cells and is built. Both counts
+lie above the plan's estimate, mainly because the coefficient store and
+the tap windows are held in flops.
+
+=====================  ===========  ===========
+Item                   CH = 4       CH = 3
+=====================  ===========  ===========
+Cells                  79,617       66,127
+Flops                  12,510       9,769
+Clock gates            177          146
+Cell area (um2)        10,270       8,286
+=====================  ===========  ===========
+
+The scan flop (SDFHx1) is 0.0729 um2 larger than the flop it replaces, so
+scan adds 712 um2 at CH = 3. The macros cover 21,067 um2. At a utilization
+of 50% the core then needs (8,286 + 712 + 21,067) / 0.50 = 60,130 um2,
+which is 424.7 um by 141.6 um as a strip three times as wide as tall. The
+outline is fixed at RTL freeze from the measured area.
+
+9.2 Pacing
+----------
+
+The pacing at CH = 3 and W = 976 is given in the following table.
+
+===========================  ===================  ==========================
+Item                         Cycles               Time at 943 ps
+===========================  ===================  ==========================
+Slot                         9                    8.5 ns
+Line, (W+8) slots            8,856                8.35 us of 14.81 us
+Frame, (H+8) lines           9,635,328            9.09 ms of 16.67 ms
+Padding rows                 70,848               66.8 us of 667 us blanking
+===========================  ===================  ==========================
+
+9.3 Latency
+-----------
+
+At CH = 3 a pixel waits at most 8 cycles for its slot, the input register
+takes 1, the chain from slot start to the output FIFO takes 43 (section
+3.6) and the output 1, so no quad takes more than 53 cycles against the
+limit of 72. The testbench measures 50 over every quad of the workload.

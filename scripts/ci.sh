@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# ==========================================================================
+# ci.sh : the test command, function and flow through placement
+# ==========================================================================
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads="${NUM_THREADS:-8}"
+passed=0
+failed=0
+names=()
+
+step() {
+    local name="$1"
+    shift
+    echo "=== $name"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name: pass ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        names+=("$name")
+        echo "=== $name: FAIL ($((SECONDS - start)) s)"
+    fi
+}
+
+# A verdict line of signoff is read, since PARTIAL also exits 0
+signoff_step() {
+    local log="$1"
+    shift
+    signoff "$@" 2>&1 | tee "$log"
+    grep -q '^SIGNOFF \(PASS\|PARTIAL\|OPEN\)' "$log" && ! grep -q '^FAIL ' "$log"
+}
+
+mkdir -p build/ci
+
+# Function
+step model-selftest python3 model/test_sru_model.py
+step sram-models bash scripts/run_sram_model_test.sh rtl/sram
+step signoff-function signoff_step build/ci/function.log \
+    run signoff/sru.toml --only lock,design,bench,mutants --out build/signoff_ci_function
+
+# Flow through global placement
+step flow-place make place NUM_THREADS="$threads"
+step signoff-early signoff_step build/ci/early.log \
+    run signoff/sru.toml --early build/flow/4_place.odb --out build/signoff_ci_early
+step floorplan-check make check NUM_THREADS="$threads"
+
+echo
+if [ "$failed" -ne 0 ]; then
+    echo "failed: ${names[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
