@@ -175,8 +175,8 @@ slot before it in slot order, so that a padding slot counts as starting
 without delay. At most 72 cycles are allowed.
 
 The budget at CH = 4 is at most 11 cycles of waiting, 1 for the input
-register, 55 from the slot start to the output FIFO (section 3.6) and 1 for
-the output, 68 in all.
+register, 46 from the slot start to the output FIFO (section 3.6) and 1 for
+the output, 59 in all.
 Because the last nine quads of a line share one last real pixel, and L4
 delivers one quad every 12 cycles, quads near the right and bottom borders
 cannot meet the limit counted from real pixels alone. Interior quads, whose
@@ -190,32 +190,29 @@ values at CH = 3, which is built, after the table.
 Cycle 0 is the cycle in which the slot starts. A bank access takes effect
 on the clock edge at the end of the cycle given. The window of a layer is
 the run of cycles in which its engine loads the taps of its steps, one step
-per cycle. Each step is multiplied, summed over its three taps and added to
-the accumulator in the three cycles that follow its load. The activation
-takes five more cycles, so the first output channel leaves nine cycles
-after the last load. L1 reads its bank one cycle after the slot start, from
-registered column flags, so no frame compare drives a bank select.
+per cycle, and the steps are multiplied and summed in the two cycles that
+follow each load.
 
 The offsets of each layer are listed in the following table.
 
 =====  =========  ========  ================  ==========  ===============
 Layer  Bank read  Window    Newest-row steps  Write-back  Output channels
 =====  =========  ========  ================  ==========  ===============
-L1     2          4 to 6    6                 8           15 to 18
-L2     5          7 to 18   15 to 18          20          27 to 30
-L3     17         19 to 30  27 to 30          32          39 to 42
-L4     29         31 to 42  39 to 42          44          51 to 54
+L1     1          3 to 5    5                 7           12 to 15
+L2     2          4 to 15   12 to 15          17          22 to 25
+L3     12         14 to 25  22 to 25          27          32 to 35
+L4     22         24 to 35  32 to 35          37          42 to 45
 =====  =========  ========  ================  ==========  ===============
 
 The bank captures the word in the cycle after the read. Channel c of a
 layer's output leaves in the first output cycle plus c, and the next layer
 loads it as a tap in that same cycle, in its newest-row step for input
-channel c. The quad enters the output FIFO at the end of cycle 54, and
-``m_axis_tvalid`` can rise in cycle 55.
+channel c. The quad enters the output FIFO at the end of cycle 45, and
+``m_axis_tvalid`` can rise in cycle 46.
 
-At CH = 3 the windows begin in cycles 4, 9, 20 and 31, the bank reads are
-in cycles 2, 7, 18 and 29, the first output channels leave in cycles 15,
-26, 37 and 48, and the quad enters the FIFO at the end of cycle 51.
+At CH = 3 the windows begin in cycles 3, 6, 15 and 24, the bank reads are
+in cycles 1, 4, 13 and 22, the first output channels leave in cycles 12,
+21, 30 and 39, and the quad enters the FIFO at the end of cycle 42.
 
 The latency budget at CH = 4 is given in the following table.
 
@@ -224,9 +221,9 @@ Item                                   Cycles
 =====================================  ======
 Wait for the slot, at most             11
 Input register                         1
-Slot start to FIFO entry               55
+Slot start to FIFO entry               46
 FIFO entry to output handshake         1
-Total, at most                         68
+Total, at most                         59
 =====================================  ======
 
 4. Framing
@@ -494,6 +491,6 @@ Padding rows                 70,848               66.8 us of 667 us blanking
 -----------
 
 At CH = 3 a pixel waits at most 8 cycles for its slot, the input register
-takes 1, the chain from slot start to the output FIFO takes 52 (section
-3.6) and the output 1, so no quad takes more than 62 cycles against the
-limit of 72. The testbench measures 59 over every quad of the workload.
+takes 1, the chain from slot start to the output FIFO takes 43 (section
+3.6) and the output 1, so no quad takes more than 53 cycles against the
+limit of 72. The testbench measures 50 over every quad of the workload.

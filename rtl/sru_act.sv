@@ -31,44 +31,41 @@ module sru_act #(
   output logic                       out_eol
 );
 
-  localparam int STAGES    = 5;
-  localparam int LEAK_BITS = ACC_BITS + 5;
-  localparam int PART_BITS = ACC_BITS + 5;
+  localparam int PART_BITS = ACC_BITS + 9;
   localparam int FULL_BITS = ACC_BITS + 17;
 
   localparam logic signed [FULL_BITS-1:0] LOW  = UNSIGNED_OUT ? FULL_BITS'(0)    : -FULL_BITS'(128);
   localparam logic signed [FULL_BITS-1:0] HIGH = UNSIGNED_OUT ? FULL_BITS'(1023) : FULL_BITS'(127);
 
   logic                        act_clk;
-  logic [STAGES-1:1]           valid_q;
+  logic [3:1]                  valid_q;
 
-  // Stage 1: slope product in two halves
+  // Stage 1: PReLU, and the settings of the channel
   logic [COUT*8-1:0]           slope_q;
-  logic signed [ACC_BITS-1:0]  acc_q;
-  logic signed [LEAK_BITS-1:0] leak_low_q;
-  logic signed [LEAK_BITS-1:0] leak_high_q;
-
-  // Stage 2: PReLU select
   logic signed [ACC_BITS+7:0]  leak;
   logic signed [ACC_BITS-1:0]  prelu_q;
   logic [15:0]                 mult_q;
 
-  // Stage 3: partial products, one nibble of mult each
-  logic signed [PART_BITS-1:0] part_q [4];
-  logic [4:0]                  shift_q [3:4];
+  // Stage 2: partial products, one byte of mult each
+  logic signed [PART_BITS-1:0] low_part_q;
+  logic signed [PART_BITS-1:0] high_part_q;
 
-  // Stage 4: full product plus the rounding half
-  logic signed [FULL_BITS-1:0] half;
+  // Stage 3: full product
   logic signed [FULL_BITS-1:0] total_q;
 
-  // Stage 5: arithmetic shift and clamp
+  // Stage 4: arithmetic shift, rounding and clamp
   logic signed [FULL_BITS-1:0] shifted;
+  logic [4:0]                  round_index;
+  logic                        round_bit;
+  logic                        above;
+  logic                        below;
   logic [9:0]                  clamped;
 
   // Side band of each stage
-  logic [1:0]                  chan_q  [1:STAGES-1];
-  logic                        first_q [1:STAGES-1];
-  logic                        eol_q   [1:STAGES-1];
+  logic [4:0]                  shift_q [1:3];
+  logic [1:0]                  chan_q  [1:3];
+  logic                        first_q [1:3];
+  logic                        eol_q   [1:3];
 
   // ------------------------------------------------------------------------
   // Valid bits and clock gate
@@ -79,8 +76,8 @@ module sru_act #(
       valid_q   <= '0;
       out_valid <= 1'b0;
     end else begin
-      valid_q   <= {valid_q[STAGES-2:1], in_valid};
-      out_valid <= valid_q[STAGES-1];
+      valid_q   <= {valid_q[2:1], in_valid};
+      out_valid <= valid_q[3];
     end
   end
 
@@ -95,19 +92,31 @@ module sru_act #(
     chan_q[1]  <= in_chan;
     first_q[1] <= in_first;
     eol_q[1]   <= in_eol;
-    for (int k = 2; k < STAGES; k++) begin
+    for (int k = 2; k <= 3; k++) begin
+      shift_q[k] <= shift_q[k-1];
       chan_q[k]  <= chan_q[k-1];
       first_q[k] <= first_q[k-1];
       eol_q[k]   <= eol_q[k-1];
     end
-    out_chan  <= chan_q[STAGES-1];
-    out_first <= first_q[STAGES-1];
-    out_eol   <= eol_q[STAGES-1];
+    out_chan  <= chan_q[3];
+    out_first <= first_q[3];
+    out_eol   <= eol_q[3];
   end
 
   // ------------------------------------------------------------------------
-  // Stage 1: slope product
+  // Stage 1: PReLU
   // ------------------------------------------------------------------------
+
+  // mult and shift are taken here, a stage ahead of their use, to keep the
+  // channel select off the multiplier and shifter paths.
+  always_ff @(posedge act_clk) begin
+    for (int c = 0; c < COUT; c++) begin
+      if (in_chan == 2'(c)) begin
+        mult_q     <= mult[16*c +: 16];
+        shift_q[1] <= shift[5*c +: 5];
+      end
+    end
+  end
 
   // The channels of a position always enter in order, with idle cycles
   // between positions, so the slopes are rotated instead of selected. This
@@ -121,66 +130,45 @@ module sru_act #(
     end
   end
 
+  assign leak = in_acc * $signed(slope_q[7:0]);
+
   always_ff @(posedge act_clk) begin
-    acc_q       <= in_acc;
-    leak_low_q  <= in_acc * $signed({1'b0, slope_q[3:0]});
-    leak_high_q <= in_acc * $signed(slope_q[7:4]);
+    prelu_q <= in_acc[ACC_BITS-1] ? ACC_BITS'(leak >>> 7) : in_acc;
   end
 
   // ------------------------------------------------------------------------
-  // Stage 2: PReLU
-  // ------------------------------------------------------------------------
-
-  assign leak = (ACC_BITS+8)'(leak_low_q) + ((ACC_BITS+8)'(leak_high_q) <<< 4);
-
-  always_ff @(posedge act_clk) begin
-    prelu_q <= acc_q[ACC_BITS-1] ? ACC_BITS'(leak >>> 7) : acc_q;
-  end
-
-  // mult and shift are selected a stage ahead of their use, which keeps
-  // the channel select off the multiplier and adder paths.
-  always_ff @(posedge act_clk) begin
-    for (int c = 0; c < COUT; c++) begin
-      if (chan_q[1] == 2'(c)) begin
-        mult_q <= mult[16*c +: 16];
-      end
-      if (chan_q[2] == 2'(c)) begin
-        shift_q[3] <= shift[5*c +: 5];
-      end
-    end
-    shift_q[4] <= shift_q[3];
-  end
-
-  // ------------------------------------------------------------------------
-  // Stages 3 and 4: times mult
+  // Stages 2 and 3: times mult
   // ------------------------------------------------------------------------
 
   always_ff @(posedge act_clk) begin
-    for (int n = 0; n < 4; n++) begin
-      part_q[n] <= prelu_q * $signed({1'b0, mult_q[4*n +: 4]});
-    end
+    low_part_q  <= prelu_q * $signed({1'b0, mult_q[7:0]});
+    high_part_q <= prelu_q * $signed({1'b0, mult_q[15:8]});
   end
-
-  // Adding half an output step before the shift rounds halves up
-  assign half = (shift_q[3] == 5'd0) ? '0 : FULL_BITS'(1) << (shift_q[3] - 5'd1);
 
   always_ff @(posedge act_clk) begin
-    total_q <= FULL_BITS'(part_q[0]) + (FULL_BITS'(part_q[1]) <<< 4) + (FULL_BITS'(part_q[2]) <<< 8) + (FULL_BITS'(part_q[3]) <<< 12) + half;
+    total_q <= FULL_BITS'(low_part_q) + (FULL_BITS'(high_part_q) <<< 8);
   end
 
   // ------------------------------------------------------------------------
-  // Stage 5: shift and clamp
+  // Stage 4: shift, round and clamp
   // ------------------------------------------------------------------------
 
-  assign shifted = total_q >>> shift_q[4];
+  // Adding half an output step before the shift equals adding the last bit
+  // shifted out after it. The clamp tests the shifted value and that bit,
+  // so only the ten output bits need the increment.
+  assign shifted     = total_q >>> shift_q[3];
+  assign round_index = shift_q[3] - 5'd1;
+  assign round_bit   = (shift_q[3] != 5'd0) && total_q[6'(round_index)];
+  assign above       = shifted > HIGH || (shifted == HIGH && round_bit);
+  assign below       = shifted < LOW && !(shifted == LOW - 1 && round_bit);
 
   always_comb begin
-    if (shifted > HIGH) begin
+    if (above) begin
       clamped = HIGH[9:0];
-    end else if (shifted < LOW) begin
+    end else if (below) begin
       clamped = LOW[9:0];
     end else begin
-      clamped = shifted[9:0];
+      clamped = shifted[9:0] + 10'(round_bit);
     end
   end
 

@@ -52,11 +52,9 @@ module sru_layer #(
   // previous layer's channels leave its output register.
   localparam int SLOT_CYCLES   = 3 * CH;
   localparam int READ_LEAD     = 3;   // address register, read, capture
-  localparam int ENGINE_CYCLES = 8;   // multiply, row sum, accumulate, five activation stages
+  localparam int ENGINE_CYCLES = 6;   // multiply, sum, four activation stages
 
-  // L1 reads one cycle after the slot start, from the registered column
-  // flags, so that no frame compare drives a bank select.
-  localparam int L1_WINDOW = READ_LEAD + 1;
+  localparam int L1_WINDOW = READ_LEAD;
   localparam int L1_OUTPUT = L1_WINDOW + 3 + ENGINE_CYCLES;
   localparam int L2_WINDOW = L1_OUTPUT - 2 * CH;
   localparam int L2_OUTPUT = L2_WINDOW + SLOT_CYCLES + ENGINE_CYCLES;
@@ -104,7 +102,6 @@ module sru_layer #(
   logic [2:0]            column_inside;
   logic [9:0]            column;
   read_context_t         read_now;
-  read_context_t         read_q [READ_RELAY+1];
   read_context_t         read_context;
   window_context_t       window_now;
   window_context_t       window_q [RELAYS+1];
@@ -142,12 +139,10 @@ module sru_layer #(
   // Slot context
   // ------------------------------------------------------------------------
 
-  // position - lag < size, written as one subtraction so that a single
-  // carry chain sits between the frame registers and the slot context
   function automatic logic in_frame(input logic [10:0] position, input logic [11:0] lag, input logic [10:0] size);
-    logic signed [12:0] margin;
-    margin = $signed({2'b0, position} - {2'b0, size} - {1'b0, lag});
-    return position >= lag[10:0] && margin < 0;
+    logic [11:0] index;
+    index = {1'b0, position} - lag;
+    return !index[11] && index[10:0] < size;
   endfunction
 
   // Kernel row and column k lie 2-k dilations behind the newest input
@@ -179,19 +174,26 @@ module sru_layer #(
   end
 
   // Bank read, registered into the macro inputs
-  always_ff @(posedge clk) begin
-    if (slot_start) begin
-      read_q[0] <= read_now;
-    end
-    for (int j = 1; j <= READ_RELAY; j++) begin
-      if (slot_delay_q[j*SLOT_CYCLES]) begin
-        read_q[j] <= read_q[j-1];
+  if (READ_CYCLE == 0) begin : g_read_now
+    assign read_context = read_now;
+    assign read_request = slot_start && read_context.active;
+  end else begin : g_read_relay
+    read_context_t read_q [READ_RELAY+1];
+
+    always_ff @(posedge clk) begin
+      if (slot_start) begin
+        read_q[0] <= read_now;
+      end
+      for (int j = 1; j <= READ_RELAY; j++) begin
+        if (slot_delay_q[j*SLOT_CYCLES]) begin
+          read_q[j] <= read_q[j-1];
+        end
       end
     end
-  end
 
-  assign read_context = read_q[READ_RELAY];
-  assign read_request = slot_delay_q[READ_CYCLE] && read_context.active;
+    assign read_context = read_q[READ_RELAY];
+    assign read_request = slot_delay_q[READ_CYCLE] && read_context.active;
+  end
 
   assign read_bank    = read_context.bank;
   assign read_address = read_context.address;

@@ -37,7 +37,6 @@ module sru_mac #(
 
   localparam int STEPS        = 3 * CIN;
   localparam int PRODUCT_BITS = TAP_BITS + 9;
-  localparam int STEP_BITS    = PRODUCT_BITS + 2;
 
   // Step sequence
   logic [STEPS-1:0] step_q;
@@ -45,8 +44,6 @@ module sru_mac #(
   logic             multiply_last_q;
   logic             sum_valid_q;
   logic             sum_last_q;
-  logic             add_valid_q;
-  logic             add_last_q;
   logic [COUT-1:0]  emit_q;
   logic [2:0]       row_start;
   logic             newest_steps;
@@ -59,7 +56,6 @@ module sru_mac #(
   logic [7:0]                     weight_next  [COUT][3];
   logic signed [7:0]              weight_q     [COUT][3];
   logic signed [PRODUCT_BITS-1:0] product_q    [COUT][3];
-  logic signed [STEP_BITS-1:0]    step_sum_q   [COUT];
   logic signed [ACC_BITS-1:0]     sum          [COUT];
   logic signed [ACC_BITS-1:0]     accumulate_q [COUT];
   logic signed [ACC_BITS-1:0]     result_q     [COUT];
@@ -75,8 +71,6 @@ module sru_mac #(
       multiply_last_q  <= 1'b0;
       sum_valid_q      <= 1'b0;
       sum_last_q       <= 1'b0;
-      add_valid_q      <= 1'b0;
-      add_last_q       <= 1'b0;
       emit_q           <= '0;
     end else begin
       step_q           <= {step_q[STEPS-2:0], step_start};
@@ -84,9 +78,7 @@ module sru_mac #(
       multiply_last_q  <= step_q[STEPS-1];
       sum_valid_q      <= multiply_valid_q;
       sum_last_q       <= multiply_last_q;
-      add_valid_q      <= sum_valid_q;
-      add_last_q       <= sum_last_q;
-      emit_q           <= {emit_q[COUT-2:0], add_last_q};
+      emit_q           <= {emit_q[COUT-2:0], sum_last_q};
     end
   end
 
@@ -102,7 +94,7 @@ module sru_mac #(
 
   // The datapath registers load in every busy cycle, so none of them needs
   // a hold path.
-  assign engine_busy = |step_q || multiply_valid_q || sum_valid_q || add_valid_q || |emit_q;
+  assign engine_busy = |step_q || multiply_valid_q || sum_valid_q || |emit_q;
 
   sru_cg u_cg (
     .clk         (clk),
@@ -177,29 +169,22 @@ module sru_mac #(
     end
   end
 
-  // Row sum of the step
-  always_ff @(posedge engine_clk) begin
-    for (int o = 0; o < COUT; o++) begin
-      step_sum_q[o] <= STEP_BITS'(product_q[o][0]) + STEP_BITS'(product_q[o][1]) + STEP_BITS'(product_q[o][2]);
-    end
-  end
-
   always_comb begin
     for (int o = 0; o < COUT; o++) begin
-      sum[o] = accumulate_q[o] + ACC_BITS'(step_sum_q[o]);
+      sum[o] = accumulate_q[o] + ACC_BITS'(product_q[o][0]) + ACC_BITS'(product_q[o][1]) + ACC_BITS'(product_q[o][2]);
     end
   end
 
   // The accumulators hold the bias in every cycle outside a slot's sums,
   // so the first step adds onto it. This keeps the seed select out of the
-  // adder path. The row sum cycle of the first step always precedes the
-  // first accumulation with the clock running.
+  // adder path. The multiply cycle of the first step always precedes the
+  // first sum with the clock running.
   always_ff @(posedge engine_clk) begin
     for (int o = 0; o < COUT; o++) begin
-      accumulate_q[o] <= (add_valid_q && !add_last_q) ? sum[o] : ACC_BITS'($signed(bias[16*o +: 16]));
+      accumulate_q[o] <= (sum_valid_q && !sum_last_q) ? sum[o] : ACC_BITS'($signed(bias[16*o +: 16]));
     end
     for (int o = 0; o < COUT - 1; o++) begin
-      result_q[o] <= add_last_q ? sum[o] : result_q[o+1];
+      result_q[o] <= sum_last_q ? sum[o] : result_q[o+1];
     end
     result_q[COUT-1] <= sum[COUT-1];
   end
