@@ -14,7 +14,8 @@ alone. A second reading of the plan against the requirements followed, and
 its cases are rows 16 to 20. Each row gives the failing case, its severity,
 the fix and the test or run that covers it. Runs named ``+test=...`` are runs
 of the top-level testbench (``tb/sru_tb.sv``). Status gives the result on
-the design as it stands, with the commit of the run.
+the design as it stands, with the commit of the run. Rows whose cover
+is a run of a later stage stay open until that run has been made.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -34,7 +35,7 @@ the design as it stands, with the commit of the run.
        3 by 4 at either CH.
      - Synthesis at CH = 3 and CH = 4 (runs/), and every bench run compares
        all four quad positions.
-     - open
+     - passes (13e4307): bench at CH = 3 and CH = 4, counts in runs/
    * - 2
      - With banks by c[9:8], columns 100 and 101 share a bank, and the
        capture register is reused before column 100 is written back.
@@ -42,14 +43,14 @@ the design as it stands, with the commit of the run.
      - Columns interleaved by c[1:0] at address c[9:2], and the captured
        word is kept for four slots.
      - ``+test=workload``: every column of 976-pixel lines over 12 rows.
-     - open
+     - passes (13e4307)
    * - 3
      - At W = 1024 padding slot C = 1024 decodes to column 0, and lagging
        layers address columns -7 to -1, which decode to 1017 to 1023.
      - serious
      - A bank accesses only columns 0 to W-1, in every row.
      - ``+test=wide`` (W = 1024) and ``+test=workload`` (W = 976).
-     - open
+     - passes (13e4307)
    * - 4
      - If engines stepped in lockstep with the slot, L2 would need L1's
        result before L1 produces it, and each layer would lag one column
@@ -59,7 +60,7 @@ the design as it stands, with the commit of the run.
        start (specification, section 3.6).
      - Data checks of every run, and the latency figures of
        ``+test=workload``.
-     - open
+     - passes (13e4307)
    * - 5
      - With a skid entry, a pixel accepted early in a slot waits two slots,
        and its quad leaves 79 cycles after the handshake.
@@ -68,7 +69,7 @@ the design as it stands, with the commit of the run.
        after the slot has taken the pixel.
      - ``+test=workload`` (source always valid), figure
        ``quad_latency_cycles``.
-     - open
+     - passes (13e4307): 50 cycles at CH = 3
    * - 6
      - A weight written early in vertical blanking changes the rows that
        the padding rows still compute.
@@ -76,7 +77,7 @@ the design as it stands, with the commit of the run.
      - Frame-busy status. A coefficient write while it is set gets
        ``apb_pslverr`` = 1 and has no effect.
      - ``+test=coef_busy``: writes in mid-frame and in the padding rows.
-     - open
+     - passes (13e4307)
    * - 7
      - The kit's macro models OR each write into the word, so the shifted
        write-back never clears a bit.
@@ -85,7 +86,7 @@ the design as it stands, with the commit of the run.
        in every simulation and in the sign-off configuration.
      - ``scripts/run_sram_model_test.sh`` (ones then zeros to one word),
        and the four-state simulation after reset.
-     - open
+     - model test passes (13e4307); four-state run not done
    * - 8
      - A core reset clears the decoder stations and puts zero words on the
        compositor's bus.
@@ -93,7 +94,7 @@ the design as it stands, with the commit of the run.
      - The stations have no reset.
      - ``+test=core_reset``: ``dec_out`` against ``dec_in`` in every cycle,
        through the reset. Every other run checks it too.
-     - open
+     - passes (13e4307)
    * - 9
      - The last nine quads of a line share one last real pixel, so no
        design at this pacing meets 72 cycles counted from real pixels at
@@ -103,7 +104,7 @@ the design as it stands, with the commit of the run.
        its slot (section 3.5).
      - ``+test=workload``: figures ``quad_latency_cycles`` and
        ``interior_latency_cycles``.
-     - open
+     - passes (13e4307): 50 and 50
    * - 10
      - Always-clocked macros draw about 2.98 mW each against estimates of
        2.0 and 1.2 mW.
@@ -135,7 +136,7 @@ the design as it stands, with the commit of the run.
      - The interface specification states both windows (section 4.2).
      - ``+test=core_reset`` (access right after release) and
        ``+test=apb_core_reset`` (write in flight at assertion).
-     - open
+     - passes (13e4307)
    * - 14
      - A flop's clock-to-output at FF is about 45 ps against the macros'
        50 ps hold on about 2,000 macro input pins.
@@ -160,7 +161,7 @@ the design as it stands, with the commit of the run.
        output drives every synchronous reset, so assertion is timed.
      - ``+test=core_reset`` and ``+test=apb_core_reset``, and the timed
        reset paths in sign-off timing.
-     - open
+     - bench passes (13e4307); reset paths are timed in the placed run
    * - 17
      - With frames back to back, the last quad of one frame clears
        frame-busy after slot (0, 0) of the next has set it, so a mid-frame
@@ -171,7 +172,7 @@ the design as it stands, with the commit of the run.
      - ``+test=coef_busy``: a write while the next frame's first pixel
        waits, and a write in mid-frame of the second of two frames sent
        back to back.
-     - open
+     - passes (13e4307)
    * - 18
      - A misplaced ``s_axis_tuser`` or ``s_axis_tlast`` has no defined
        recovery, so a lost pixel displaces every later frame.
@@ -180,14 +181,14 @@ the design as it stands, with the commit of the run.
        discards up to the next first pixel and restarts at slot (0, 0)
        (specification, section 4.3).
      - ``+test=framing``.
-     - open
+     - passes (13e4307)
    * - 19
      - A write of W or H in mid-frame moves the end of the line that the
        counter has already passed.
      - serious
      - Working copies of W and H are taken when slot (0, 0) starts.
      - ``+test=borders`` and ``+test=regs`` (sizes written in mid-frame).
-     - open
+     - passes (13e4307)
    * - 20
      - A frame that starts during a coefficient update is computed with a
        partly written set.
@@ -195,4 +196,4 @@ the design as it stands, with the commit of the run.
      - CTRL.UPDATE. A frame whose first pixel is taken while it is 1 is
        discarded whole.
      - ``+test=coef_busy`` (frame dropped, then the new set used).
-     - open
+     - passes (13e4307)
