@@ -471,7 +471,10 @@ The scan flop (SDFHx1) is 0.0729 um2 larger than the flop it replaces, so
 scan adds 712 um2 at CH = 3. The macros cover 21,067 um2. At a utilization
 of 50% the core then needs (8,286 + 712 + 21,067) / 0.50 = 60,130 um2,
 which is 424.7 um by 141.6 um as a strip three times as wide as tall. The
-outline is fixed at RTL freeze from the measured area.
+trial floorplan keeps the outline derived from the first synthesis at
+CH = 4, a core of 445.82 um by 146.88 um (65,483 um2, 3.04 to 1), on which
+the placed design at CH = 3 reaches a utilization of 48%. The outline is
+fixed at RTL freeze from the measured area.
 
 9.2 Pacing
 ----------
