@@ -21,21 +21,22 @@ are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
 The design is **not signed off**. The RTL and testbench are complete at full
 size and the flow reaches global placement. Clock tree, routing, GDS and a
 whole sign-off run are not done yet. The figures below come from commit
-`FIGURES_COMMIT` unless a row says otherwise.
+e3da625 (RTL of 13e4307), and each row names the run behind it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Input pixel interval within a line | at most 12 cycles | 9 (CH = 3) | bench `+test=workload` |
-| Quad latency, padding counted at slot start | at most 72 cycles | 50 | bench `+test=workload` |
+| Quad latency, padding counted at slot start | at most 72 cycles | 50 (CH = 4: 56) | bench `+test=workload` |
 | Interior quad latency | reported | 50 | bench `+test=workload` |
 | Decoder bus latency | exactly 2 cycles | 2 in every cycle of every run | bench, all runs |
 | Macro area | 21,067 um2 | 21,067 um2 (twenty macros) | synthesis |
-| Cells at CH = 3 | about 50,000 | 66,127 (CH = 4: 79,617) | synthesis, runs/synthesis.rst |
-| Setup at SS, 943 ps, placed | within 5% of the period | see runs/ | placement |
+| Cells at CH = 3 | about 50,000 | 66,127 after synthesis, 73,045 placed (CH = 4: 79,617) | runs/synthesis_ch.rst, P4 |
+| Setup at SS, 943 ps, placed, ideal clocks | worst slack no worse than -47 ps | -11.0 ps, TNS -73.8 ps | P4, runs/place_trial.rst |
 | Setup and hold at SS and FF, routed | no negative slack | not run | - |
-| SLVT share | at most 28% | not measured after placement | - |
+| SLVT share | at most 28% | 8.9% of cells, placed | P4 |
 | Static IR drop | at most 3% per rail | not run | - |
-| Outline | strip about 3:1 at 50% | 3.04:1 trial floorplan | runs/ |
+| Outline | strip about 3:1 at 50% | trial core 445.8 x 146.9 um (3.04:1), 48.0% | P4 |
+| Scan chains | eight on clk within 5%, one on pclk | 1,210 to 1,211 flops (0.08%), 84 | P4 |
 
 ## Closed and open
 
@@ -51,16 +52,20 @@ Closed at this commit:
   under `signoff run --only lock,design,bench`. Mutants: the bars are met
   (signoff `mutants` passes). Coverage: 100% of lines and 99.4% of branches.
 * Constraints for modes `func` and `shift`, and the flow through global
-  placement with the project's own scan insertion.
+  placement with the project's own scan insertion. Placed timing at SS is
+  within 5% of the period (run P4).
 
 Open (see signoff/pending):
 
-* Placed timing within 5% of the period at SS.
 * Clock tree, routing, antenna repair, fill and GDS; the whole sign-off run
   in both modes at both corners; gate-level simulation; the bus plan; IR
   drop; DRC and LVS; the scan shift simulation and the four-state
   simulation.
 * RTL freeze and the outline derived from the measured area.
+* The locked limits plan 100,000 cells, twice the 50,000 of the
+  requirements, so signoff's size bar lies at 150,000 synthesized cells.
+  At the requirements' figure it would lie at 75,000, which the 66,127
+  cells of the synthesized design also meet.
 
 Three mutants survive that no test at the ports reaches. Two are
 equivalent in effect: the crossing's answer condition stuck at 1, whose
