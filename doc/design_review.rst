@@ -120,7 +120,7 @@ is a run of a later stage stay open until that run has been made.
      - minor
      - Eight ``clk`` chains balanced within 5%, and a ninth for ``pclk``.
      - The CI floorplan and scan check on the placed design.
-     - open
+     - passes (e3da625): floorplan check on run P4
    * - 12
      - ASAP7 has no scan flop with a reset pin, so asynchronously reset
        flops cannot be scanned.
@@ -128,7 +128,7 @@ is a run of a later stage stay open until that run has been made.
      - Every flop but the synchronizer stages is reset synchronously.
      - The CI scan check, and the scan shift simulation through every
        chain.
-     - open
+     - chain check passes (e3da625); shift simulation not run
    * - 13
      - The APB side sees the core reset through a synchronizer, so accesses
        at its edges may be refused or already performed.
