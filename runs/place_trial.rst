@@ -100,4 +100,8 @@ L1 macro moved onto its neighbour, the check failed as it should:
 signoff run --early on the placed database gave SIGNOFF PARTIAL with lock,
 placement (taps), sdc, constrained and exceptions passed.
 
+The test command on a clean clone of e3da625 rebuilt P4 from committed
+files in 34 minutes and gave the same figures (-11.0 ps, -73.8 ps, 48.0%,
+8.9% SLVT), with every check of the command passing.
+
 Not run at this stage: hold, clock tree, routing and everything after it.
