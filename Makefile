@@ -1,10 +1,10 @@
 # ==========================================================================
-# Makefile : sru from RTL through global placement
+# Makefile : sru from RTL to GDS and sign-off
 # ==========================================================================
 
 NUM_THREADS ?= 8
 FLOW_HOME   ?= /opt/orfs/flow
-BUILD       := build/flow
+BUILD       ?= build/flow
 LOGS        := $(BUILD)/logs
 
 export NUM_THREADS FLOW_HOME
@@ -28,7 +28,11 @@ hash_of = $(shell (cat $(1); echo '$(2)') | sha256sum | cut -c1-16)
 SYNTH_HASH     := $(call hash_of,design.json $(RTL) flow/synth.tcl,$(CLOCK_PERIOD_PS))
 FLOORPLAN_HASH := $(call hash_of,flow/common.tcl flow/floorplan.tcl flow/pins.tcl flow/scan.tcl $(SDC_FILE),$(NUM_THREADS))
 PDN_HASH       := $(call hash_of,flow/common.tcl flow/pdn.tcl,$(NUM_THREADS))
-PLACE_HASH     := $(call hash_of,flow/common.tcl flow/place.tcl flow/scan.tcl flow/image.tcl $(SDC_FILE),$(NUM_THREADS))
+PLACE_HASH     := $(call hash_of,flow/common.tcl flow/place.tcl flow/scan.tcl $(SDC_FILE),$(NUM_THREADS))
+CTS_HASH       := $(call hash_of,flow/common.tcl flow/clock.tcl flow/cts.tcl $(SDC_FILE),$(NUM_THREADS))
+GRT_HASH       := $(call hash_of,flow/common.tcl flow/clock.tcl flow/grt.tcl $(SDC_FILE),$(NUM_THREADS))
+DRT_HASH       := $(call hash_of,flow/common.tcl flow/drt.tcl,$(NUM_THREADS))
+FINAL_HASH     := $(call hash_of,flow/common.tcl flow/final.tcl flow/gds.sh,$(NUM_THREADS))
 
 define stamp
 	@mkdir -p $(BUILD) $(LOGS)
@@ -45,13 +49,17 @@ endef
 
 OPENROAD := openroad -exit -no_init -threads $(NUM_THREADS)
 
-.PHONY: synth floorplan pdn place check early clean-flow FORCE
+.PHONY: synth floorplan pdn place cts grt drt final check early signoff clean-flow FORCE
 .DELETE_ON_ERROR:
 
 synth:     $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 pdn:       $(BUILD)/3_pdn.odb
 place:     $(BUILD)/4_place.odb
+cts:       $(BUILD)/5_cts.odb
+grt:       $(BUILD)/6_1_grt.odb
+drt:       $(BUILD)/6_2_drt.odb
+final:     $(BUILD)/6_final.gds
 
 # ==========================================================================
 # Stages
@@ -80,7 +88,34 @@ $(BUILD)/4_place.stamp: FORCE
 
 $(BUILD)/4_place.odb: $(BUILD)/3_pdn.odb $(BUILD)/4_place.stamp
 	$(call run,$(OPENROAD) flow/place.tcl,4_place)
-	$(call run,$(OPENROAD) flow/image.tcl,4_place_image)
+	$(call run,env IMAGE_STAGE=4_place $(OPENROAD) flow/image.tcl,4_place_image)
+
+$(BUILD)/5_cts.stamp: FORCE
+	$(call stamp,$(CTS_HASH))
+
+$(BUILD)/5_cts.odb: $(BUILD)/4_place.odb $(BUILD)/5_cts.stamp
+	$(call run,$(OPENROAD) flow/cts.tcl,5_cts)
+
+$(BUILD)/6_1_grt.stamp: FORCE
+	$(call stamp,$(GRT_HASH))
+
+$(BUILD)/6_1_grt.odb: $(BUILD)/5_cts.odb $(BUILD)/6_1_grt.stamp
+	$(call run,$(OPENROAD) flow/grt.tcl,6_1_grt)
+
+$(BUILD)/6_2_drt.stamp: FORCE
+	$(call stamp,$(DRT_HASH))
+
+$(BUILD)/6_2_drt.odb: $(BUILD)/6_1_grt.odb $(BUILD)/6_2_drt.stamp
+	$(call run,$(OPENROAD) flow/drt.tcl,6_2_drt)
+
+$(BUILD)/6_final.stamp: FORCE
+	$(call stamp,$(FINAL_HASH))
+
+# final.tcl writes 6_final.odb, .def and .v; gds.sh streams the GDS.
+$(BUILD)/6_final.gds: $(BUILD)/6_2_drt.odb $(BUILD)/6_final.stamp
+	$(call run,$(OPENROAD) flow/final.tcl,6_final)
+	$(call run,bash flow/gds.sh,6_final_gds)
+	$(call run,env IMAGE_STAGE=6_final $(OPENROAD) flow/image.tcl,6_final_image)
 
 # ==========================================================================
 # Checks
@@ -91,6 +126,10 @@ check: $(BUILD)/4_place.odb
 
 early: $(BUILD)/4_place.odb
 	signoff run signoff/sru.toml --early $(BUILD)/4_place.odb --out build/signoff_early -j $(NUM_THREADS)
+
+# The whole sign-off run and the project's own checks on the final design
+signoff: $(BUILD)/6_final.gds
+	bash scripts/signoff.sh
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -1,14 +1,16 @@
 # ==========================================================================
-# image.tcl : picture of the placed design
+# image.tcl : picture of a stage's database
 # ==========================================================================
 
 # OpenROAD's save_image needs a display, which this machine lacks, so the
 # picture is drawn here: macros grey, cells coloured by threshold voltage
-# (LVT blue, RVT green, SLVT orange), taps light grey and signal pins red,
-# written as a PNG through Tcl's zlib.
+# (LVT blue, RVT green, SLVT orange), clock tree buffers magenta, taps light
+# grey and signal pins red, written as a PNG through Tcl's zlib. IMAGE_STAGE
+# names the database (4_place by default).
 
 set build [file normalize $::env(FLOW_BUILD)]
-read_db $build/4_place.odb
+set stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "4_place"}]
+read_db $build/$stage.odb
 set block [ord::get_db_block]
 
 set die [$block getDieArea]
@@ -43,6 +45,7 @@ set colours {
     R     {40 160 80}
     SL    {220 120 20}
     other {90 90 90}
+    clock {200 30 200}
     pin   {220 30 30}
 }
 
@@ -54,6 +57,8 @@ foreach inst [$block getInsts] {
         set kind macro
     } elseif {[string match TAPCELL* $name]} {
         set kind tap
+    } elseif {[string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]]} {
+        set kind clock
     } elseif {![regexp {_75t_(SL|L|R)$} $name -> kind]} {
         set kind other
     }
@@ -86,6 +91,6 @@ append png [chunk IHDR [binary format IIccccc $width $height 8 2 0 0 0]]
 append png [chunk IDAT [zlib compress $raw 9]]
 append png [chunk IEND ""]
 
-set stream [open $build/reports/4_place.png wb]
+set stream [open $build/reports/$stage.png wb]
 puts -nonewline $stream $png
 close $stream

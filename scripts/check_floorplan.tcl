@@ -3,9 +3,21 @@
 # ==========================================================================
 
 # Usage: openroad -exit -no_init scripts/check_floorplan.tcl
-# The database is $CHECK_ODB, or build/flow/4_place.odb by default.
+# The database is $CHECK_DB ($CHECK_ODB is still read), or
+# build/flow/4_place.odb by default. It may be placed, clocked or routed.
 
-set odb_file  [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "build/flow/4_place.odb"}]
+if {[info exists ::env(CHECK_DB)]} {
+    set odb_file $::env(CHECK_DB)
+} elseif {[info exists ::env(CHECK_ODB)]} {
+    set odb_file $::env(CHECK_ODB)
+} else {
+    set odb_file build/flow/4_place.odb
+}
+if {![file readable $odb_file]} {
+    puts "FAIL  no database $odb_file"
+    puts "CHECK FAIL: 1 failed"
+    exit 1
+}
 set flow_file [expr {[info exists ::env(CHECK_FLOW)] ? $::env(CHECK_FLOW) : "flow/common.tcl"}]
 read_db $odb_file
 set block [ord::get_db_block]
@@ -23,6 +35,7 @@ set channel_max     12.0
 set band_height     84.0
 set chain_spread    5.0
 set top_signal      M7
+set slvt_max        [expr {[info exists ::env(CHECK_SLVT_MAX)] ? $::env(CHECK_SLVT_MAX) : 28.0}]
 
 set failures 0
 proc verdict {ok text} {
@@ -44,6 +57,12 @@ proc plain {name} {
     return [string map {\\ {}} $name]
 }
 
+# Filler and decap cells are added after routing and take no part in the
+# area, keep-out or threshold voltage figures.
+proc is_fill {master} {
+    return [expr {[string match FILLER* $master] || [string match DECAP* $master]}]
+}
+
 set core [$block getCoreArea]
 set die [$block getDieArea]
 set core_lx [um [$core xMin]]
@@ -58,8 +77,13 @@ set core_uy [um [$core yMax]]
 set used 0.0
 set macros {}
 set cells {}
+set fill 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[is_fill [$master getName]]} {
+        incr fill
+        continue
+    }
     set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} {
         lappend macros $inst
@@ -70,7 +94,8 @@ foreach inst [$block getInsts] {
 set core_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
 set utilization [expr {100.0 * $used / $core_area}]
 verdict [expr {$utilization >= $utilization_min && $utilization <= $utilization_max}] \
-    [format "utilization %.1f%% within %.0f to %.0f%%" $utilization $utilization_min $utilization_max]
+    [format "utilization %.1f%% within %.0f to %.0f%% (cells, taps and macros over the core, %d filler and decap cells left out)" \
+         $utilization $utilization_min $utilization_max $fill]
 
 set width [expr {$core_ux - $core_lx}]
 set height [expr {$core_uy - $core_ly}]
@@ -246,6 +271,63 @@ for {set bit 0} {$bit < 288} {incr bit} {
     }
 }
 verdict [expr {![llength $bad]}] "dec_in and dec_out at equal heights in the macro band [lrange $bad 0 3]"
+
+proc pin_x {bterm} {
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
+# Bits of a bus in bit order along an edge, either way
+proc bus_order {bus width axis} {
+    global block
+    set places {}
+    for {set bit 0} {$bit < $width} {incr bit} {
+        set bterm [$block findBTerm "$bus\[$bit\]"]
+        if {$bterm eq "NULL" || ![llength [$bterm getBPins]]} {
+            return "bit $bit missing"
+        }
+        lappend places [pin_$axis $bterm]
+    }
+    set direction [expr {[lindex $places 1] > [lindex $places 0] ? 1 : -1}]
+    set bad {}
+    for {set bit 1} {$bit < $width} {incr bit} {
+        if {([lindex $places $bit] - [lindex $places $bit-1]) * $direction <= 0} {
+            lappend bad $bit
+        }
+    }
+    return [expr {[llength $bad] ? "bits [lrange $bad 0 3] out of order" : ""}]
+}
+
+foreach {bus width axis edge} {
+    dec_in       288 y west
+    dec_out      288 y east
+    s_axis_tdata  10 y west
+    m_axis_tdata  40 y east
+    apb_paddr     12 x south
+    apb_pwdata    32 x south
+    apb_prdata    32 x south
+} {
+    set problem [bus_order $bus $width $axis]
+    verdict [expr {$problem eq ""}] "$bus\[[expr {$width - 1}]:0\] in bit order along the $edge edge $problem"
+}
+
+# ==========================================================================
+# Threshold voltages
+# ==========================================================================
+
+set counts {L 0 R 0 SL 0}
+foreach inst $cells {
+    set master [[$inst getMaster] getName]
+    if {[string match TAPCELL* $master]} continue
+    if {[regexp {_75t_(SL|L|R)$} $master -> flavour]} {
+        dict incr counts $flavour
+    }
+}
+set total [tcl::mathop::+ {*}[dict values $counts]]
+set slvt_share [expr {$total ? 100.0 * [dict get $counts SL] / $total : 100.0}]
+verdict [expr {$total > 0 && $slvt_share <= $slvt_max}] \
+    [format "SLVT %.1f%% of %d cells, at most %.0f%% (LVT %d, RVT %d, SLVT %d, taps, fill and macros left out)" \
+         $slvt_share $total $slvt_max [dict get $counts L] [dict get $counts R] [dict get $counts SL]]
 
 # ==========================================================================
 # Routing layers

@@ -40,7 +40,7 @@ mkdir -p build/ci
 step model-selftest python3 model/test_sru_model.py
 step sram-models bash scripts/run_sram_model_test.sh rtl/sram
 step signoff-function signoff_step build/ci/function.log \
-    run signoff/sru.toml --only lock,design,bench,mutants --out build/signoff_ci_function
+    run signoff/sru.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci_function
 
 # Flow through global placement
 step flow-place make place NUM_THREADS="$threads"

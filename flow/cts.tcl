@@ -1,0 +1,107 @@
+# ==========================================================================
+# cts.tcl : clock tree, macro clock advance, timing repair after the tree
+# ==========================================================================
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/common.tcl
+source $flow_dir/clock.tcl
+read_libraries
+
+read_db $build/4_place.odb
+setup_design
+read_sdc $::env(SDC_FILE)
+flow_constraints
+
+set block [ord::get_db_block]
+
+# ==========================================================================
+# Tree
+# ==========================================================================
+
+# The platform estimates clock wires at the M2 resistance. The tree is
+# routed on M4 to M7, and M5 is a fair average of those layers.
+set_wire_rc -clock -layer M5
+
+# Each macro clock gate drives one or two macro clock pins of 25 fF each,
+# which the smallest gate leaves with edges of about 300 ps. The tree
+# builder sizes buffers only, so these gates are sized up beforehand.
+size_macro_clock_gates $block ICGx4_ASAP7_75t_L
+
+repair_clock_inverters
+clock_tree_synthesis \
+    -root_buf BUFx12_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -sink_clustering_enable \
+    -sink_clustering_size 16 \
+    -sink_clustering_max_diameter 20 \
+    -distance_between_buffers 80 \
+    -repair_clock_nets
+write_db $build/5_0_tree.odb
+
+# ==========================================================================
+# Balance
+# ==========================================================================
+
+# Parasitics of clock nets are estimated only once the clocks propagate.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_arrivals $block $reports/cts_arrivals_tree.txt
+balance_clock_tree $block $reports/cts_balance.txt
+
+# ==========================================================================
+# Constraints against the built tree
+# ==========================================================================
+
+# The port budgets follow the tree's mean arrival at each corner, so the
+# SDC is read again once the tree stands.
+read_sdc $::env(SDC_FILE)
+flow_constraints
+estimate_parasitics -placement
+skew_for_setup $block $reports/cts_skew.txt
+estimate_parasitics -placement
+report_clock_arrivals $block $reports/cts_arrivals.txt
+
+detailed_placement
+estimate_parasitics -placement
+
+# ==========================================================================
+# Repair
+# ==========================================================================
+
+repair_design -max_utilization 72
+repair_timing -setup -setup_margin 0 -max_utilization 72 -repair_tns 100
+# Hold is repaired at both corners with 10 ps of margin over the SDC's
+# uncertainty. RVT buffers are allowed for hold.
+repair_timing -hold -hold_margin 10 -max_utilization 72 -max_buffer_percent 30
+repair_timing -setup -setup_margin 0 -max_utilization 72 -repair_tns 100
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+check_setup -verbose -unconstrained_endpoints > $reports/cts_unconstrained.txt
+if {[file size $reports/cts_unconstrained.txt] > 0} {
+    error "cts: unconstrained endpoints, listed in $reports/cts_unconstrained.txt"
+}
+
+global_connect
+write_db $build/5_cts.odb
+
+# ==========================================================================
+# Reports
+# ==========================================================================
+
+set stream [open $reports/cts_timing.txt w]
+puts $stream "After the tree: propagated clocks, placement parasitics, 5% OCV"
+close $stream
+report_worst_slack -max -digits 1 >> $reports/cts_timing.txt
+report_worst_slack -min -digits 1 >> $reports/cts_timing.txt
+report_tns -max -digits 1 >> $reports/cts_timing.txt
+report_tns -min -digits 1 >> $reports/cts_timing.txt
+report_checks -path_delay max -scenes ss -group_path_count 10 -digits 1 >> $reports/cts_timing.txt
+report_checks -path_delay min -scenes ff -group_path_count 10 -digits 1 >> $reports/cts_timing.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/cts_timing.txt
+report_clock_arrivals $block $reports/cts_arrivals_final.txt
+
