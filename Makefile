@@ -32,6 +32,7 @@ PLACE_HASH     := $(call hash_of,flow/common.tcl flow/place.tcl flow/scan.tcl $(
 CTS_HASH       := $(call hash_of,flow/common.tcl flow/clock.tcl flow/cts.tcl $(SDC_FILE),$(NUM_THREADS))
 GRT_HASH       := $(call hash_of,flow/common.tcl flow/clock.tcl flow/grt.tcl $(SDC_FILE),$(NUM_THREADS))
 DRT_HASH       := $(call hash_of,flow/common.tcl flow/drt.tcl,$(NUM_THREADS))
+ECO_HASH       := $(call hash_of,flow/common.tcl flow/clock.tcl flow/eco.tcl $(SDC_FILE),$(NUM_THREADS))
 FINAL_HASH     := $(call hash_of,flow/common.tcl flow/final.tcl flow/gds.sh,$(NUM_THREADS))
 
 define stamp
@@ -49,7 +50,7 @@ endef
 
 OPENROAD := openroad -exit -no_init -threads $(NUM_THREADS)
 
-.PHONY: synth floorplan pdn place cts grt drt final check early signoff clean-flow FORCE
+.PHONY: synth floorplan pdn place cts grt drt eco final check early signoff clean-flow FORCE
 .DELETE_ON_ERROR:
 
 synth:     $(BUILD)/1_synth.v
@@ -59,6 +60,7 @@ place:     $(BUILD)/4_place.odb
 cts:       $(BUILD)/5_cts.odb
 grt:       $(BUILD)/6_1_grt.odb
 drt:       $(BUILD)/6_2_drt.odb
+eco:       $(BUILD)/6_3_eco.odb
 final:     $(BUILD)/6_final.gds
 
 # ==========================================================================
@@ -107,6 +109,14 @@ $(BUILD)/6_2_drt.stamp: FORCE
 
 $(BUILD)/6_2_drt.odb: $(BUILD)/6_1_grt.odb $(BUILD)/6_2_drt.stamp
 	$(call run,$(OPENROAD) flow/drt.tcl,6_2_drt)
+
+# The repair on the routed database stands apart for now, and the final
+# views are written from the detailed route.
+$(BUILD)/6_3_eco.stamp: FORCE
+	$(call stamp,$(ECO_HASH))
+
+$(BUILD)/6_3_eco.odb: $(BUILD)/6_2_drt.odb $(BUILD)/6_3_eco.stamp
+	$(call run,$(OPENROAD) flow/eco.tcl,6_3_eco)
 
 $(BUILD)/6_final.stamp: FORCE
 	$(call stamp,$(FINAL_HASH))

@@ -430,6 +430,14 @@ stations, the stream registers at either end and the APB port) must lie
 within 30 ps of the mean arrival at every corner. ``pclk`` has its own
 small tree near the APB port.
 
+The tree builder leaves its leaves about 110 ps apart along the strip, so
+every group of registers on one tree cell is delayed by buffers to the
+latest group's arrival, and the macro clock gates to 25 ps ahead of it.
+Groups whose registers launch a path that misses setup by more than 10 ps,
+and capture with room to spare, are then taken earlier by whole buffers,
+and groups in the opposite case later. Registers on port paths are never
+moved.
+
 8.3 Power grid
 --------------
 

@@ -8,8 +8,11 @@ Pirapora-SRU runs
 
 Every run of the flow that decided something is listed in the following
 table, failed ones too. Slack is at SS with 5% OCV and 30 ps of setup
-uncertainty, ideal clocks before the clock tree. Hold, overflow and DRC
-stay empty until the stage that measures them has run. Area is the core
+uncertainty, with ideal clocks before the clock tree and propagated
+clocks and placement or global-route parasitics after it. Hold is the
+worst hold slack at FF. Runs that were stopped give the slack before
+repair. Hold, overflow and DRC stay empty until the stage that measures
+them has run. Area is the core
 area, with the standard-cell area (taps included) in parentheses.
 
 =====  =========  ==  ================  ========  =========  ====  ========  ===  ======================
@@ -21,6 +24,11 @@ P1     e06173f    4   placement, stop   -1,681    -8.2e6     -     -         -  
 P2     24fa3a3    3   placement         -11.4     -115       -     -         -    65,483 (10,347)
 P3     4163639    3   placement         -79.1     -477       -     -         -    65,483 (10,792)
 P4     13e4307    3   placement         -11.0     -73.8      -     -         -    65,483 (10,338)
+C1     13e4307    3   clock tree, stop  -         -          -     -         -    65,483
+C2     13e4307    3   clock tree        -61.8     -267       -     -         -    65,483
+C3     13e4307    3   clock tree, stop  -72.5     -6,892     -     -         -    65,483
+C4     13e4307    3   clock tree        -13.0     -17.2      6.9   -         -    65,483
+G4     13e4307    3   global route      -31.1     -138       9.9   0         -    65,483 (11,609)
 =====  =========  ==  ================  ========  =========  ====  ========  ===  ======================
 
 The records of the runs are:
@@ -28,3 +36,5 @@ The records of the runs are:
 * ``synthesis_ch.rst``: S1 and S2, the cell counts and the choice of CH.
 * ``place_trial.rst``: P1 to P3, the scan enable trees, the worst paths and
   the pipelining of the engines.
+* ``clock_tree.rst``: C1 to C4, the macro clocks, the leaf balance and the
+  useful skew.

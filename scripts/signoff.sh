@@ -31,9 +31,13 @@ step() {
 }
 
 # OPEN counts as a pass here, because every miss then stands on the
-# pending list. Only PASS is signed off.
+# pending list. Only PASS is signed off. RECORD=1 renews runs/signoff.csv.
 signoff_whole() {
-    signoff run signoff/sru.toml --out build/signoff -j "$threads" 2>&1 | tee build/signoff.log
+    local record=()
+    if [ "${RECORD:-0}" = 1 ]; then
+        record=(--record)
+    fi
+    signoff run signoff/sru.toml "${record[@]}" --out build/signoff -j "$threads" 2>&1 | tee build/signoff.log
     grep -q '^SIGNOFF \(PASS\|OPEN\)' build/signoff.log
 }
 
@@ -59,7 +63,8 @@ step layout-check openroad_check scripts/check_floorplan.tcl CHECK_DB="$final"
 step clock-check openroad_check scripts/check_clocks.tcl CHECK_DB="$final" \
     CHECK_REPORT=build/checks/clocks_final.txt FLOW_BUILD=build/checks \
     FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}" NUM_THREADS="$threads"
-step xprop bash scripts/run_xprop.sh
+step xprop-rtl bash scripts/run_xprop.sh
+step xprop-final env BUILD_DIR=build/sims/xprop_final bash scripts/run_xprop.sh build/flow/6_final.v
 step scan-flush bash scripts/run_scan_flush.sh build/flow/6_final.v
 step bus-table openroad_check scripts/bus_table.tcl TABLE_DB="$final" \
     TABLE_OUT=build/checks/bus_table.rst FLOW_BUILD=build/checks \
