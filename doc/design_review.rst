@@ -86,7 +86,8 @@ is a run of a later stage stay open until that run has been made.
        in every simulation and in the sign-off configuration.
      - ``scripts/run_sram_model_test.sh`` (ones then zeros to one word),
        and the four-state simulation after reset.
-     - model test passes (13e4307); four-state run not done
+     - passes: model test (13e4307); four-state run (``tb/xprop_tb.sv``)
+       on the RTL and on the synthesized netlist (205bf3a)
    * - 8
      - A core reset clears the decoder stations and puts zero words on the
        compositor's bus.

@@ -482,7 +482,7 @@ which is 424.7 um by 141.6 um as a strip three times as wide as tall. The
 trial floorplan keeps the outline derived from the first synthesis at
 CH = 4, a core of 445.82 um by 146.88 um (65,483 um2, 3.04 to 1), on which
 the placed design at CH = 3 reaches a utilization of 48%. The outline is
-fixed at RTL freeze from the measured area.
+fixed at RTL freeze from the measured area (section 9.4).
 
 9.2 Pacing
 ----------
@@ -505,3 +505,31 @@ At CH = 3 a pixel waits at most 8 cycles for its slot, the input register
 takes 1, the chain from slot start to the output FIFO takes 43 (section
 3.6) and the output 1, so no quad takes more than 53 cycles against the
 limit of 72. The testbench measures 50 over every quad of the workload.
+
+9.4 RTL freeze and outline
+--------------------------
+
+The RTL is frozen as it stands since commit 13e4307. From here on, a
+change to the RTL needs a reason from a report, a review or a failing
+test.
+
+The outline is derived from the areas of the first routed run (run G4 in
+runs/), given in the following table.
+
+=====================================  ===========
+Item                                   Area (um2)
+=====================================  ===========
+Cells with scan, tree and repair       11,303
+Taps                                   310
+Macros                                 21,067
+Core at 50% utilization                65,361
+=====================================  ===========
+
+As a strip three times as wide as tall, 65,361 um2 is 147.6 um by
+442.8 um. The height is rounded to 146.88 um (68 steps of 2.16 um, a whole
+number of rows and of M4 tracks), and the width follows as 445.0 um,
+rounded up to 445.39 um (1,031 steps of 0.432 um, a whole number of sites
+and of M5 tracks). The core is therefore 445.39 um by 146.88 um
+(65,419 um2, 3.03 to 1), and the die, with a margin of 2.16 um on each
+side for the pins, is 449.71 um by 151.20 um. The first routed run was made
+on the trial core, one step of 0.432 um wider.

@@ -23,21 +23,22 @@ read_sdc $::env(SDC_FILE)
 # Outline
 # ==========================================================================
 
-# The core holds the cells with scan and the macros at 50% utilization, in
-# a strip three times as wide as tall. From the first full synthesis:
-#   standard cells          10,758 um2   (reports/synth_stat.txt)
-#   scan swap               12,514 flops x 0.0729 um2 = 912 um2
-#   macros                  21,067 um2
-#   core area               (10,758 + 912 + 21,067) / 0.50 = 65,475 um2
-#   height, width           sqrt(65,475 / 3) = 147.7 um, 443.2 um
+# The core holds the cells and the macros at 50% utilization, in a strip
+# three times as wide as tall. From the first routed run at RTL freeze:
+#   cells with scan, tree and repair    11,303 um2
+#   taps                                   310 um2
+#   macros                              21,067 um2
+#   core area                           (11,303 + 310 + 21,067) / 0.50 = 65,361 um2
+#   height, width                       sqrt(65,361 / 3) = 147.6 um, 442.8 um
 # The height is rounded to 146.88 um (544 rows), a multiple of both the row
 # (0.270 um) and the M4 pitch (0.048 um), so that macros flush with the top
-# edge have their pins on track. The width follows as 445.82 um (8,256
-# sites), a multiple of both the site (0.054 um) and the M5 pitch, and the
-# core comes out at 65,483 um2 and 3.04 times as wide as tall.
+# edge have their pins on track. The width follows as 445.0 um and is
+# rounded up to 445.39 um (8,248 sites), a multiple of both the site
+# (0.054 um) and the M5 pitch, and the core comes out at 65,419 um2 and
+# 3.03 times as wide as tall.
 set site_width   0.054
 set row_height   0.270
-set core_sites   8256
+set core_sites   8248
 set core_rows    544
 set core_width   [expr {$core_sites * $site_width}]
 set core_height  [expr {$core_rows * $row_height}]
