@@ -114,14 +114,15 @@ is a run of a later stage stay open until that run has been made.
        cycles.
      - Macro power in the sign-off power report of the routed design, and
        static IR drop.
-     - not run yet
+     - not run: no routed design yet (run D1 stopped)
    * - 11
      - The ``pclk`` domain holds under 100 flops, so its chain cannot be
        balanced with the core chains.
      - minor
      - Eight ``clk`` chains balanced within 5%, and a ninth for ``pclk``.
      - The CI floorplan and scan check on the placed design.
-     - passes (e3da625): floorplan check on run P4
+     - passes (007c00f): floorplan and scan check on the global-route
+       database of run G4, chains of 1,210 to 1,211 flops and 84
    * - 12
      - ASAP7 has no scan flop with a reset pin, so asynchronously reset
        flops cannot be scanned.
@@ -129,7 +130,9 @@ is a run of a later stage stay open until that run has been made.
      - Every flop but the synchronizer stages is reset synchronously.
      - The CI scan check, and the scan shift simulation through every
        chain.
-     - chain check passes (e3da625); shift simulation not run
+     - passes (007c00f): chain check, and the shift simulation of all nine
+       chains (47,016 bits) on the netlist of run G4; the routed netlist
+       does not exist yet
    * - 13
      - The APB side sees the core reset through a synchronizer, so accesses
        at its edges may be refused or already performed.
@@ -144,7 +147,9 @@ is a run of a later stage stay open until that run has been made.
      - minor
      - SRAM clock pins arrive about 25 ps ahead of the flops.
      - Sign-off hold at FF on the routed design.
-     - not run yet
+     - open: hold +9.9 ps at FF on global-route parasitics (run G4); at
+       FF the macro clocks range from 11.1 ps behind the registers' mean
+       (L3 bank 2) to 30.1 ps ahead (L2); sign-off not run
    * - 15
      - The slot position, handshakes and bank addresses would run about
        200 um from a central controller.
@@ -152,7 +157,9 @@ is a run of a later stage stay open until that run has been made.
      - Each layer derives its bank addresses and masks locally, and the
        bus plan lists every bus over 100 um.
      - Bus plan table from the routed design at both corners.
-     - not run yet
+     - open: table of 42 buses over 100 um from the global-route database
+       of run G4 (runs/bus_table_g4.rst), lengths from pin boxes and
+       without layers; the routed table is not made yet
    * - 16
      - The reset synchronizer output falls asynchronously and drives
        synchronous resets, so an APB write in flight can land at a wrong

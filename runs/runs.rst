@@ -15,21 +15,22 @@ repair. Hold, overflow and DRC stay empty until the stage that measures
 them has run. Area is the core
 area, with the standard-cell area (taps included) in parentheses.
 
-=====  =========  ==  ================  ========  =========  ====  ========  ===  ======================
-Run    RTL        CH  Stage reached     WNS (ps)  TNS (ps)   Hold  Overflow  DRC  Area (um2)
-=====  =========  ==  ================  ========  =========  ====  ========  ===  ======================
-S1     e06173f    4   synthesis         -         -          -     -         -    (10,270), 79,617 cells
-S2     e06173f    3   synthesis         -         -          -     -         -    (8,286), 66,127 cells
-P1     e06173f    4   placement, stop   -1,681    -8.2e6     -     -         -    65,483
-P2     24fa3a3    3   placement         -11.4     -115       -     -         -    65,483 (10,347)
-P3     4163639    3   placement         -79.1     -477       -     -         -    65,483 (10,792)
-P4     13e4307    3   placement         -11.0     -73.8      -     -         -    65,483 (10,338)
-C1     13e4307    3   clock tree, stop  -         -          -     -         -    65,483
-C2     13e4307    3   clock tree        -61.8     -267       -     -         -    65,483
-C3     13e4307    3   clock tree, stop  -72.5     -6,892     -     -         -    65,483
-C4     13e4307    3   clock tree        -13.0     -17.2      6.9   -         -    65,483
-G4     13e4307    3   global route      -31.1     -138       9.9   0         -    65,483 (11,609)
-=====  =========  ==  ================  ========  =========  ====  ========  ===  ======================
+=====  =========  ==  ================  ========  =========  ====  ========  ======  ======================
+Run    RTL        CH  Stage reached     WNS (ps)  TNS (ps)   Hold  Overflow  DRC     Area (um2)
+=====  =========  ==  ================  ========  =========  ====  ========  ======  ======================
+S1     e06173f    4   synthesis         -         -          -     -         -       (10,270), 79,617 cells
+S2     e06173f    3   synthesis         -         -          -     -         -       (8,286), 66,127 cells
+P1     e06173f    4   placement, stop   -1,681    -8.2e6     -     -         -       65,483
+P2     24fa3a3    3   placement         -11.4     -115       -     -         -       65,483 (10,347)
+P3     4163639    3   placement         -79.1     -477       -     -         -       65,483 (10,792)
+P4     13e4307    3   placement         -11.0     -73.8      -     -         -       65,483 (10,338)
+C1     13e4307    3   clock tree, stop  -         -          -     -         -       65,483
+C2     13e4307    3   clock tree        -61.8     -267       -     -         -       65,483
+C3     13e4307    3   clock tree, stop  -72.5     -6,892     -     -         -       65,483
+C4     13e4307    3   clock tree        -13.0     -17.2      6.9   -         -       65,483
+G4     13e4307    3   global route      -31.1     -138       9.9   0         -       65,483 (11,613)
+D1     13e4307    3   detailed, stop    -         -          -     -         15,346  65,483
+=====  =========  ==  ================  ========  =========  ====  ========  ======  ======================
 
 The records of the runs are:
 
@@ -38,3 +39,5 @@ The records of the runs are:
   the pipelining of the engines.
 * ``clock_tree.rst``: C1 to C4, the macro clocks, the leaf balance and the
   useful skew.
+* ``route_trial.rst``: G4 and D1, the global route, the stopped detailed
+  route and the crowding of the logic band.
