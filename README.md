@@ -33,7 +33,7 @@ and each row names the run behind it. The runs are listed in
 | Input pixel interval within a line | at most 12 cycles | 9 (CH = 3) | bench `+test=workload` |
 | Quad latency, padding counted at slot start | at most 72 cycles | 50 (CH = 4: 56) | bench `+test=workload` |
 | Interior quad latency | reported | 50 | bench `+test=workload` |
-| Decoder bus latency | exactly 2 cycles | 2 in every cycle of every run, on the RTL and on the routed netlist | bench, sign-off gatesim |
+| Decoder bus latency | exactly 2 cycles | 2 in every cycle of every run, on the RTL and on the synthesized, tree and global-route netlists (no routed netlist yet) | bench, sign-off gatesim (C4, G4) |
 | Macro area | 21,067 um2 | 21,067 um2 (twenty macros) | synthesis |
 | Cells at CH = 3 | about 50,000 | 66,127 after synthesis, 86,506 after the tree and repair (CH = 4: 79,617 synthesized) | runs/synthesis_ch.rst, G4 |
 | Setup at SS, 943 ps, placed, ideal clocks | worst slack no worse than -47 ps | -11.0 ps, TNS -73.8 ps | P4, runs/place_trial.rst |
