@@ -65,10 +65,12 @@ set stations [concat [place_station $block u_dec_a. dec_in west] [place_station 
 # Global placement
 # ==========================================================================
 
-# The cells, padded by a site on each side, fill under 40% of the free
-# rows, so a target density of 0.60 keeps each unit compact without
-# crowding the channel mouths.
-global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+# The repair and hold buffers of later stages land among the cells, and
+# at a target density of 0.60 they took the middle of the logic band from
+# 53% to 67% of a 20 um bin, where the detailed router did not converge.
+# A target of 0.50 leaves that middle at 45% after placement, at the same
+# slack.
+global_placement -timing_driven -density 0.50 -pad_left 1 -pad_right 1
 foreach inst $stations {
     $inst setPlacementStatus PLACED
 }

@@ -102,11 +102,25 @@ take only their own), and the GDS was streamed with the layer map of the
 platform's technology file, with no orphan cell. The three fakeram masters
 have no layout in the kit and stay empty cells in the GDS.
 
-5. Next run
-===========
+5. Placement P5
+===============
 
-The next run starts from the frozen outline (specification, section 9.4)
-and must spread the logic band before detailed routing: a lower density
-target at global placement, so that the repair and hold buffers find room
-where they are added, and the location of the violations from the
-router's own reports before any other change.
+Placement was run again on the frozen outline (specification, section
+9.4) with a target density of 0.50 in place of 0.60, to judge the spread
+before the tree. The following table compares it with P4, and the bins
+are those of section 3.
+
+=========================  =============  =============
+Item                       P4 (0.60)      P5 (0.50)
+=========================  =============  =============
+Core (um)                  445.82 wide    445.39 wide
+Utilization                48.0%          48.1%
+Setup at SS, ideal clocks  -11.0 ps       -12.6 ps
+TNS                        -73.8 ps       -59.0 ps
+Fullest 20 um bin          53%            45%
+=========================  =============  =============
+
+The middle of the band falls from 53% to 45% at the same slack, so the
+flow now places at 0.50. Whether this lets the router converge is not yet
+known, and the next run must read the router's own reports of where its
+violations lie before any other change.

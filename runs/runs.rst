@@ -30,6 +30,7 @@ C3     13e4307    3   clock tree, stop  -72.5     -6,892     -     -         -  
 C4     13e4307    3   clock tree        -13.0     -17.2      6.9   -         -       65,483
 G4     13e4307    3   global route      -31.1     -138       9.9   0         -       65,483 (11,613)
 D1     13e4307    3   detailed, stop    -         -          -     -         15,346  65,483
+P5     13e4307    3   placement         -12.6     -59.0      -     -         -       65,419 (10,393)
 =====  =========  ==  ================  ========  =========  ====  ========  ======  ======================
 
 The records of the runs are:
@@ -39,5 +40,6 @@ The records of the runs are:
   the pipelining of the engines.
 * ``clock_tree.rst``: C1 to C4, the macro clocks, the leaf balance and the
   useful skew.
-* ``route_trial.rst``: G4 and D1, the global route, the stopped detailed
-  route and the crowding of the logic band.
+* ``route_trial.rst``: G4, D1 and P5, the global route, the stopped
+  detailed route, the crowding of the logic band and the placement at a
+  lower density.
