@@ -80,7 +80,10 @@ Open (see signoff/pending):
 * Detailed routing: run D1 was stopped with 15,346 violations after its
   first iteration took 53 minutes. The logic band is crowded in its
   middle (up to 67% of a 20 um bin against 49.9% overall), which is the
-  likely cause; runs/route_trial.rst gives the next steps.
+  likely cause. The flow now places at a target density of 0.50, which
+  left the fullest bin at 45% at the same slack (placement P5 on the
+  frozen outline, commit 6015b6e); whether the router then converges is
+  not yet known (runs/route_trial.rst).
 * Everything that needs the routed design: antenna check, fill and GDS of
   the routed database, the whole sign-off run in both modes at both
   corners, power and IR drop, DRC and LVS, the bus table with routed
