@@ -3,6 +3,10 @@
 # ==========================================================================
 
 NUM_THREADS ?= 8
+# Detailed routing is the longest stage and runs alone, so it gets more
+# threads. Its result depends on the count, which is therefore pinned and
+# part of its stamp.
+DRT_THREADS ?= 12
 FLOW_HOME   ?= /opt/orfs/flow
 BUILD       ?= build/flow
 LOGS        := $(BUILD)/logs
@@ -31,7 +35,7 @@ PDN_HASH       := $(call hash_of,flow/common.tcl flow/pdn.tcl,$(NUM_THREADS))
 PLACE_HASH     := $(call hash_of,flow/common.tcl flow/place.tcl flow/scan.tcl $(SDC_FILE),$(NUM_THREADS))
 CTS_HASH       := $(call hash_of,flow/common.tcl flow/clock.tcl flow/cts.tcl $(SDC_FILE),$(NUM_THREADS))
 GRT_HASH       := $(call hash_of,flow/common.tcl flow/clock.tcl flow/grt.tcl $(SDC_FILE),$(NUM_THREADS))
-DRT_HASH       := $(call hash_of,flow/common.tcl flow/drt.tcl,$(NUM_THREADS))
+DRT_HASH       := $(call hash_of,flow/common.tcl flow/drt.tcl,$(DRT_THREADS))
 ECO_HASH       := $(call hash_of,flow/common.tcl flow/clock.tcl flow/eco.tcl $(SDC_FILE),$(NUM_THREADS))
 FINAL_HASH     := $(call hash_of,flow/common.tcl flow/final.tcl flow/gds.sh,$(NUM_THREADS))
 
@@ -108,7 +112,7 @@ $(BUILD)/6_2_drt.stamp: FORCE
 	$(call stamp,$(DRT_HASH))
 
 $(BUILD)/6_2_drt.odb: $(BUILD)/6_1_grt.odb $(BUILD)/6_2_drt.stamp
-	$(call run,$(OPENROAD) flow/drt.tcl,6_2_drt)
+	$(call run,env NUM_THREADS=$(DRT_THREADS) openroad -exit -no_init -threads $(DRT_THREADS) flow/drt.tcl,6_2_drt)
 
 # The repair on the routed database stands apart for now, and the final
 # views are written from the detailed route.

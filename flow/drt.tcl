@@ -14,7 +14,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \
     -output_drc $reports/drt_violations.rpt \
     -drc_report_iter_step 1 \
-    -droute_end_iter 64 \
+    -droute_end_iter 40 \
     -verbose 1
 
 check_antennas -report_file $reports/drt_antennas.rpt
