@@ -114,15 +114,23 @@ is a run of a later stage stay open until that run has been made.
        cycles.
      - Macro power in the sign-off power report of the routed design, and
        static IR drop.
-     - not run: no routed design yet (run D1 stopped)
+     - measured, not settled (ccc8766, whole run W1): sign-off's power
+       report on the routed netlist at TT over the workload gives 69.5 mW,
+       of which 39.3 mW in the macros: 33.6 mW are the specification's
+       per-macro figures (2.0 mW for each 256x128, 1.2 mW for each 256x64
+       and 256x32), which sign-off adds as stated whatever the clock does,
+       and 5.7 mW the macros' Liberty power (0.285 to 0.288 mW each, the
+       same internal power for every macro). The report therefore does not
+       show the saving of the gated clocks; a macro model with power by
+       access would. Static drop is open: VDD 3.22% against 3%, VSS 2.56%
    * - 11
      - The ``pclk`` domain holds under 100 flops, so its chain cannot be
        balanced with the core chains.
      - minor
      - Eight ``clk`` chains balanced within 5%, and a ninth for ``pclk``.
      - The CI floorplan and scan check on the placed design.
-     - passes (007c00f): floorplan and scan check on the global-route
-       database of run G4, chains of 1,210 to 1,211 flops and 84
+     - passes (ccc8766): floorplan and scan check on the final database
+       of run F5, chains of 1,210 to 1,211 flops (0.08%) and 84
    * - 12
      - ASAP7 has no scan flop with a reset pin, so asynchronously reset
        flops cannot be scanned.
@@ -130,9 +138,9 @@ is a run of a later stage stay open until that run has been made.
      - Every flop but the synchronizer stages is reset synchronously.
      - The CI scan check, and the scan shift simulation through every
        chain.
-     - passes (007c00f): chain check, and the shift simulation of all nine
-       chains (47,016 bits) on the netlist of run G4; the routed netlist
-       does not exist yet
+     - passes (ccc8766): chain check on the final database, and the shift
+       simulation of all nine chains (47,016 bits) on the routed netlist
+       of run F5
    * - 13
      - The APB side sees the core reset through a synchronizer, so accesses
        at its edges may be refused or already performed.
@@ -147,9 +155,13 @@ is a run of a later stage stay open until that run has been made.
      - minor
      - SRAM clock pins arrive about 25 ps ahead of the flops.
      - Sign-off hold at FF on the routed design.
-     - open: hold +9.9 ps at FF on global-route parasitics (run G4); at
-       FF the macro clocks range from 11.1 ps behind the registers' mean
-       (L3 bank 2) to 30.1 ps ahead (L2); sign-off not run
+     - passes at sign-off (ccc8766, whole run W1): hold at FF on every
+       input of the twenty macros, worst +4.7 ps
+       (``u_l3.u_linebuf.u_bank3.u_ram_hi.u_macro/addr_in[4]``), with
+       the caveat of sign-off that the macros' timing views are typical
+       only; on the tree database the macro clocks lead the registers'
+       mean by -3.5 to +18.9 ps at FF (run C5), short of the planned
+       25 ps
    * - 15
      - The slot position, handshakes and bank addresses would run about
        200 um from a central controller.
@@ -157,9 +169,14 @@ is a run of a later stage stay open until that run has been made.
      - Each layer derives its bank addresses and masks locally, and the
        bus plan lists every bus over 100 um.
      - Bus plan table from the routed design at both corners.
-     - open: table of 42 buses over 100 um from the global-route database
-       of run G4 (runs/bus_table_g4.rst), lengths from pin boxes and
-       without layers; the routed table is not made yet
+     - measured (ccc8766): table of the 60 buses over 100 um of the
+       routed database of run F5 (runs/bus_table_f5.rst), with stations,
+       routed layers and worst slack on sign-off's SS and FF parasitics
+       of run W1; the longest is the decoder bus between its stations
+       (567 um, +250.3 ps setup, +97.8 ps hold); the only negative slack
+       is the register read ``u_cdc.access_addr`` (-15.5 ps, the open
+       sign-off slack miss), and the least hold is +4.3 ps
+       (``u_l3.newest_q``)
    * - 16
      - The reset synchronizer output falls asynchronously and drives
        synchronous resets, so an APB write in flight can land at a wrong

@@ -31,6 +31,10 @@ C4     13e4307    3   clock tree        -13.0     -17.2      6.9   -         -  
 G4     13e4307    3   global route      -31.1     -138       9.9   0         -       65,483 (11,613)
 D1     13e4307    3   detailed, stop    -         -          -     -         15,346  65,483
 P5     13e4307    3   placement         -12.6     -59.0      -     -         -       65,419 (10,393)
+C5     13e4307    3   clock tree        -4.9      -9.3       3.9   -         -       65,419
+G5     13e4307    3   global route      -31.8     -196       6.0   0         -       65,419
+D2     13e4307    3   detailed route    -         -          -     -         4       65,419
+W1     13e4307    3   sign-off, F5      -15.5     -16.3      0.5   -         pass    65,419 (11,428)
 =====  =========  ==  ================  ========  =========  ====  ========  ======  ======================
 
 The records of the runs are:
@@ -43,3 +47,9 @@ The records of the runs are:
 * ``route_trial.rst``: G4, D1 and P5, the global route, the stopped
   detailed route, the crowding of the logic band and the placement at a
   lower density.
+* ``route_full.rst``: C5, G5, D2 and F5 (final stage and GDS), the first
+  full pass on the frozen outline, and the whole sign-off run W1 on it.
+  W1's slack is that of sign-off's extraction at SS, and its hold the
+  worst at FF (-0.7 ps at SS); its DRC column is sign-off's drc check.
+  Its lines are excerpted in ``signoff_w1.txt``, and its figures are
+  recorded in ``signoff.csv`` by the command.

@@ -10,7 +10,7 @@ frame-compression decoder crosses the block through two pipeline stations.
 The block is taken flat from SystemVerilog to GDS in ASAP7 at 943 ps with
 the project's own Yosys and OpenROAD Tcl flow.
 
-![Layout after global routing](runs/img/grt.png)
+![Final layout](runs/img/final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
@@ -18,36 +18,39 @@ are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
 
 ## Status
 
-The design is **not signed off**. The flow now runs from RTL through the
-clock tree and global routing, and has scripts for detailed routing, fill
-and the GDS, but the first detailed route (run D1) was stopped in its
-second iteration with 15,346 violations, so no routed database, final
-netlist or GDS exists yet, and no whole sign-off run has been made. The
-RTL is frozen and the outline is derived (specification, section 9.4).
-The figures below come from commit 007c00f (RTL unchanged since 13e4307),
-and each row names the run behind it. The runs are listed in
-[runs/runs.rst](runs/runs.rst).
+The design is **not signed off**. It has been taken from RTL to a routed
+database and a GDS (runs C5, G5, D2 and F5 in
+[runs/route_full.rst](runs/route_full.rst)), and the first whole sign-off
+run (W1) was made on it. W1 ended `SIGNOFF FAIL`: slack, electrical, IR drop and
+routing missed, and the other checks failed only because the pending
+list of that time still named them while they passed
+([runs/signoff_w1.txt](runs/signoff_w1.txt)). The pending list now holds
+only what W1 failed. The figures below come from the flow of commit
+ccc8766 on RTL 13e4307 (frozen, specification section 9.4), and each row
+names its run; the runs are listed in [runs/runs.rst](runs/runs.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Input pixel interval within a line | at most 12 cycles | 9 (CH = 3) | bench `+test=workload` |
 | Quad latency, padding counted at slot start | at most 72 cycles | 50 (CH = 4: 56) | bench `+test=workload` |
 | Interior quad latency | reported | 50 | bench `+test=workload` |
-| Decoder bus latency | exactly 2 cycles | 2 in every cycle of every run, on the RTL and on the synthesized, tree and global-route netlists (no routed netlist yet) | bench, sign-off gatesim (C4, G4) |
+| Decoder bus latency | exactly 2 cycles | 2 in every run on the RTL and on the synthesized and routed netlists | W1 (gatesim) |
 | Macro area | 21,067 um2 | 21,067 um2 (twenty macros) | synthesis |
-| Cells at CH = 3 | about 50,000 | 66,127 after synthesis, 86,506 after the tree and repair (CH = 4: 79,617 synthesized) | runs/synthesis_ch.rst, G4 |
-| Setup at SS, 943 ps, placed, ideal clocks | worst slack no worse than -47 ps | -11.0 ps, TNS -73.8 ps | P4, runs/place_trial.rst |
-| Setup at SS after the tree, placement parasitics | - | -13.0 ps, TNS -17.2 ps | C4, runs/clock_tree.rst |
-| Setup and hold, global-route parasitics | no negative slack (at sign-off) | setup -31.1 ps (TNS -138 ps), hold +9.9 ps at FF | G4, runs/route_trial.rst |
-| Setup and hold at SS and FF, routed | no negative slack | not run | - |
-| Port registers against the mean clock arrival | within 30 ps at every corner | -24.4 to +14.0 ps (placement parasitics) | G4, scripts/check_clocks.tcl |
-| SRAM clocks ahead of the registers | about 25 ps | 8 to 48 ps at SS, -11 to +30 ps at FF | G4, scripts/check_clocks.tcl |
-| SLVT share | at most 28% | 9.9% of cells | G4, scripts/check_floorplan.tcl |
-| Static IR drop | at most 3% per rail | not run | - |
-| Outline | strip about 3:1 at 50% | derived core 445.39 x 146.88 um, die 449.71 x 151.20 um; run on the trial core 445.82 x 146.88 um at 49.9% | G4, specification 9.4 |
-| Scan chains | eight on clk within 5%, one on pclk, all flushed | 1,210 to 1,211 flops (0.08%) and 84; flush of 47,016 bits passes | G4, scripts/run_scan_flush.sh |
-| Global route | no overflow | no overflow, 14.6% of tracks | G4 |
-| Detailed route | no violation | stopped with 15,346 violations | D1, runs/route_trial.rst |
+| Cells at CH = 3 | about 50,000 | 66,127 after synthesis, 87,939 placed and routed (taps, fill and macros left out) | runs/synthesis_ch.rst, F5 |
+| Setup at SS, extracted, 943 ps | no negative slack | -15.5 ps on the pclk-to-clk register read under its set_max_delay (2 endpoints); +14.4 ps worst on the paths within clk (L1 requantization) | W1 |
+| Hold at FF and SS, extracted | no negative slack | +0.5 ps at FF; -0.7 ps at SS on one scan input | W1 |
+| Hold at the SRAM inputs at FF | no negative slack | +4.7 ps worst of the twenty macros | W1 |
+| Slew | 0.32 ns | 6 pins over at SS (worst 0.367 ns), 1 at TT and FF | W1 |
+| Port registers against the mean clock arrival | within 30 ps at every corner | decoder stations -45.7 ps (A) and -41.1 ps (B) at SS, the other port groups within 26.4 ps; sign-off's clocks check passes | F5 with W1's parasitics, scripts/check_clocks.tcl |
+| SRAM clocks ahead of the registers | about 25 ps | +20.7 to +44.9 ps at SS, +0.9 to +23.8 ps at FF | F5 with W1's parasitics, scripts/check_clocks.tcl |
+| SLVT share | at most 28% | 10.3% of cells | F5, scripts/check_floorplan.tcl |
+| Static IR drop | at most 3% per rail | VDD 3.22%, VSS 2.56% | W1 |
+| Power at TT on the workload | reported | 69.5 mW, of which macros 39.3 mW (33.6 mW of it the specification's per-macro figures, which sign-off adds as stated) | W1 |
+| Outline | strip about 3:1 at 50% | core 445.39 x 146.88 um, die 449.71 x 151.20 um, utilization 50.1% | F5 |
+| Scan chains | eight on clk within 5%, one on pclk, all flushed | 1,210 to 1,211 flops (0.08%) and 84; flush of 47,016 bits passes on the routed netlist | F5, scripts/run_scan_flush.sh |
+| Global route | no overflow | no overflow, 15.4% of tracks | G5 |
+| Detailed route | no violation | 4 M4 spacing violations at macro pins after 40 iterations | D2 |
+| DRC, LVS | clean | pass (DRC on 144 of 720 windows, as the command samples them) | W1 |
 
 ## Closed and open
 
@@ -56,47 +59,42 @@ Closed at this commit:
 * Specification, interface and review table; RTL of all nineteen units at
   CH = 3, frozen, with the outline derived from the measured area.
 * Reference model, top-level testbench (ten runs) and its case files.
-  Signoff's function checks pass in CI: lock, design, bench, coverage
-  (100% of lines, 99.4% of branches) and mutants (three survivors, below).
-* Constraints for modes `func` and `shift`; the flow through global
-  routing with the project's own scan insertion, a clock tree balanced by
-  the flow (runs/clock_tree.rst) and repair after the tree and after
-  global routing.
-* On the netlists of the tree (C4) and the global route (G4), signoff's
-  gatesim (every run from three random starts and from all ones, on the
-  synthesized and the tree netlist, with the decoder bus at exactly two
-  cycles in all 40 runs of the tree netlist), equiv, rtl, structure,
-  crossings, placement, macros and grid checks pass; these partial runs are
-  excerpted in runs/signoff_partial.txt.
-* The project's own checks, each seen to fail once on a bad input: layout
-  and floorplan (utilization, SLVT share, pin sides and order, chains),
-  clock arrivals, four-state reset simulation (RTL and synthesized
-  netlist), scan flush of all nine chains, and the table of long buses.
-  Their outputs on run G4 are in runs/own_checks_g4.txt and
-  runs/bus_table_g4.rst.
+  Signoff's function checks pass: lock, design, bench, coverage (100% of
+  lines, 99.4% of branches) and mutants (three survivors, below).
+* The flow from RTL to GDS with the project's own scan insertion, a clock
+  tree balanced by the flow, repair after the tree and after global
+  routing, detailed routing, fill and the GDS stream.
+* In the whole run W1 on the routed design, these checks passed (some
+  marked FAIL there only for the stale pending rows): size, structure,
+  design, bench, antenna (the kit has no antenna rules), coverage, equiv,
+  crossings, mutants, gatesim (routed netlist, decoder bus at two cycles),
+  lvs, grid, rtl, placement, power, parasitics, corners, drc,
+  constrained, clocks, exceptions, sdc and macros.
+* The project's own checks on the final database and netlist, each seen
+  to fail once on a bad input: layout and floorplan (utilization, SLVT
+  share, pin sides and order, chains, no signal on M8 or M9), four-state
+  reset simulation (RTL and routed netlist), and scan flush of all nine
+  chains (47,016 bits). The table of the 60 buses over 100 um with routed
+  layers and slack at both corners (runs/bus_table_f5.rst).
 
 Open (see signoff/pending):
 
-* Detailed routing: run D1 was stopped with 15,346 violations after its
-  first iteration took 53 minutes. The logic band is crowded in its
-  middle (up to 67% of a 20 um bin against 49.9% overall), which is the
-  likely cause. The flow now places at a target density of 0.50, which
-  left the fullest bin at 45% at the same slack (placement P5 on the
-  frozen outline, commit 6015b6e); whether the router then converges is
-  not yet known (runs/route_trial.rst).
-* Everything that needs the routed design: antenna check, fill and GDS of
-  the routed database, the whole sign-off run in both modes at both
-  corners, power and IR drop, DRC and LVS, the bus table with routed
-  layers and extracted slack, the scan flush and four-state runs on the
-  routed netlist. `flow/final.tcl` and `flow/gds.sh` were run only on the
-  global-route database, and `flow/eco.tcl` has not been run.
-* Setup misses by 31.1 ps on global-route parasitics, on the path from the
-  L4 accumulator into the PReLU product register (a 22 by 8 multiply in
-  one cycle). If extraction and repair on the routed design do not close
-  it, that path calls for an RTL change after freeze.
-* The own clock check fails on the macro clocks: at FF they range from
-  11.1 ps behind to 30.1 ps ahead of the registers, against 10 to 40 ps
-  ahead.
+* Slack: -15.5 ps at SS on the register read from the APB side
+  (``u_cdc.access_addr`` to ``u_coef.rdata``, 943 ps set_max_delay) and
+  -0.7 ps of hold at SS on one scan input. The routed-database repair
+  (`flow/eco.tcl`) has not been run.
+* Electrical: six pins over the 0.32 ns slew limit at SS.
+* IR drop: 3.22% on VDD against 3%, near the south edge, with the feed
+  points on the 50 um M9 grid.
+* Routing: the detailed route left four M4 spacing violations where wires
+  reach read-data pins of four macros.
+* The own clock check (scripts/check_clocks.tcl) fails on the final
+  database with sign-off's parasitics: the decoder stations' registers
+  arrive 45.7 ps (A) and 41.1 ps (B) before the mean of clk at SS against
+  the 30 ps of specification section 8.2 (sign-off's clocks check, whose
+  window differs, passes), and nine macro clocks lie outside 10 to 40 ps
+  ahead (+0.9 to +44.9 ps). Sign-off hold at every macro input is met at
+  FF (+4.7 ps worst). Output in runs/own_checks_f5.txt.
 * The locked limits plan 100,000 cells, twice the 50,000 of the
   requirements, so signoff's size bar lies at 150,000 synthesized cells.
   At the requirements' figure it would lie at 75,000, which the 66,127
@@ -141,9 +139,10 @@ scan, clock tree, global and detailed routing, fill, GDS), then
 (floorplan and layout check, clock arrivals, four-state reset simulation,
 scan flush of every chain on the final netlist, table of long buses). Each
 stage saves a database in build/flow and reruns only when the content of
-its inputs changes. On 8 threads the tree stage took 23 minutes
-and the global route 41; the first detailed-route iteration took 53
-minutes and 32 GB.
+its inputs changes. In the first full pass the tree stage took 17 minutes
+and the global route 44 on 8 threads, the detailed route 2 h 42 min on 12
+threads with a peak of 36.8 GB, the final stage and GDS 2 minutes, and the
+whole sign-off run 67 minutes on 8 cores (14.5 GB).
 
 ## Layout of the repository
 
