@@ -219,12 +219,34 @@ specification's 30 ps, passed. The table of long buses on the same
 parasitics (``runs/bus_table_f5.rst``) lists 60 buses over 100 um; the
 only negative slack in it is the register read above.
 
-7. Next steps
+7. Repair trial E1
+==================
+
+``make eco`` (``flow/eco.tcl``) was run once on the routed database of
+D2 to try it; it stopped after 363 s, and nothing of it reaches the final
+stage:
+
+.. code-block:: text
+
+   eco: wires of 530 nets removed for rerouting
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+Before that, its own extraction (OpenRCX with the kit's one rule set for
+both corners) read setup +62.6 ps and hold -49.4 ps at 1,341 endpoints,
+far from sign-off's -15.5 and -0.7 ps on the same database; its hold
+repair reported +5.0 ps after inserting 5 buffers, a result that was not
+examined further. The script therefore repairs against the
+wrong parasitics, and its incremental global route fails on a detailed-
+routed database. Its next form reads sign-off's SPEF of each corner
+(``read_spef -corner``) in place of its own extraction, and reroutes the
+changed nets without an incremental global route of the whole design.
+
+8. Next steps
 =============
 
-* Run the routed-database repair (``flow/eco.tcl``) for the slew misses,
-  the one hold miss and the register read, then the final stage and a
-  whole run again.
+* Rework ``flow/eco.tcl`` as section 7 says, for the slew misses, the one
+  hold miss and the register read, then the final stage and a whole run
+  again.
 * Strengthen the grid where the south edge of the logic band drops most.
 * Balance the decoder stations to the extracted mean, and the macro
   clocks at FF as well as SS.

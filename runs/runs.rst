@@ -34,6 +34,7 @@ P5     13e4307    3   placement         -12.6     -59.0      -     -         -  
 C5     13e4307    3   clock tree        -4.9      -9.3       3.9   -         -       65,419
 G5     13e4307    3   global route      -31.8     -196       6.0   0         -       65,419
 D2     13e4307    3   detailed route    -         -          -     -         4       65,419
+E1     13e4307    3   repair, stop      +62.6     0          -49   -         -       65,419
 W1     13e4307    3   sign-off, F5      -15.5     -16.3      0.5   -         pass    65,419 (11,428)
 =====  =========  ==  ================  ========  =========  ====  ========  ======  ======================
 
@@ -52,4 +53,5 @@ The records of the runs are:
   W1's slack is that of sign-off's extraction at SS, and its hold the
   worst at FF (-0.7 ps at SS); its DRC column is sign-off's drc check.
   Its lines are excerpted in ``signoff_w1.txt``, and its figures are
-  recorded in ``signoff.csv`` by the command.
+  recorded in ``signoff.csv`` by the command. E1 is the stopped trial of
+  the routed-database repair, with the figures of its own extraction.

@@ -82,7 +82,9 @@ Open (see signoff/pending):
 * Slack: -15.5 ps at SS on the register read from the APB side
   (``u_cdc.access_addr`` to ``u_coef.rdata``, 943 ps set_max_delay) and
   -0.7 ps of hold at SS on one scan input. The routed-database repair
-  (`flow/eco.tcl`) has not been run.
+  (`flow/eco.tcl`) stopped in its one trial (E1) with global-route
+  congestion, after repairing against its own extraction, which differs
+  from sign-off's; it must read sign-off's parasitics (runs/route_full.rst).
 * Electrical: six pins over the 0.32 ns slew limit at SS.
 * IR drop: 3.22% on VDD against 3%, near the south edge, with the feed
   points on the 50 um M9 grid.
