@@ -214,8 +214,8 @@ specification (-26.9 and -26.2 ps on the tree database, with placement
 parasitics), and nine macro clocks lie outside 10 to 40 ps ahead (+0.9 to
 +44.9 ps over both corners). Extraction lowered the mean insertion at SS
 from 472.3 to 442.9 ps; why the stations moved further from the mean has
-not been analysed. Sign-off's clocks check, whose window is not the
-specification's 30 ps, passed. The table of long buses on the same
+not been analysed. Sign-off's clocks check, which allows 47.15 ps (5% of the period),
+measured the same 45.7 ps at SS and passed. The table of long buses on the same
 parasitics (``runs/bus_table_f5.rst``) lists 60 buses over 100 um; the
 only negative slack in it is the register read above.
 

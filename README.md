@@ -41,7 +41,7 @@ names its run; the runs are listed in [runs/runs.rst](runs/runs.rst).
 | Hold at FF and SS, extracted | no negative slack | +0.5 ps at FF; -0.7 ps at SS on one scan input | W1 |
 | Hold at the SRAM inputs at FF | no negative slack | +4.7 ps worst of the twenty macros | W1 |
 | Slew | 0.32 ns | 6 pins over at SS (worst 0.367 ns), 1 at TT and FF | W1 |
-| Port registers against the mean clock arrival | within 30 ps at every corner | decoder stations -45.7 ps (A) and -41.1 ps (B) at SS, the other port groups within 26.4 ps; sign-off's clocks check passes | F5 with W1's parasitics, scripts/check_clocks.tcl |
+| Port registers against the mean clock arrival | within 30 ps at every corner | decoder stations -45.7 ps (A) and -41.1 ps (B) at SS, the other port groups within 26.4 ps; sign-off's clocks check (at most 47.15 ps) passes | F5 with W1's parasitics, scripts/check_clocks.tcl |
 | SRAM clocks ahead of the registers | about 25 ps | +20.7 to +44.9 ps at SS, +0.9 to +23.8 ps at FF | F5 with W1's parasitics, scripts/check_clocks.tcl |
 | SLVT share | at most 28% | 10.3% of cells | F5, scripts/check_floorplan.tcl |
 | Static IR drop | at most 3% per rail | VDD 3.22%, VSS 2.56% | W1 |
@@ -93,8 +93,8 @@ Open (see signoff/pending):
 * The own clock check (scripts/check_clocks.tcl) fails on the final
   database with sign-off's parasitics: the decoder stations' registers
   arrive 45.7 ps (A) and 41.1 ps (B) before the mean of clk at SS against
-  the 30 ps of specification section 8.2 (sign-off's clocks check, whose
-  window differs, passes), and nine macro clocks lie outside 10 to 40 ps
+  the 30 ps of specification section 8.2 (sign-off's clocks check allows
+  47.15 ps, 5% of the period, and passes at the same 45.7 ps), and nine macro clocks lie outside 10 to 40 ps
   ahead (+0.9 to +44.9 ps). Sign-off hold at every macro input is met at
   FF (+4.7 ps worst). Output in runs/own_checks_f5.txt.
 * The locked limits plan 100,000 cells, twice the 50,000 of the
