@@ -116,19 +116,27 @@ $(BUILD)/6_2_drt.stamp: FORCE
 $(BUILD)/6_2_drt.odb: $(BUILD)/6_1_grt.odb $(BUILD)/6_2_drt.stamp
 	$(call run,env NUM_THREADS=$(DRT_THREADS) openroad -exit -no_init -threads $(DRT_THREADS) flow/drt.tcl,6_2_drt)
 
-# The repair on the routed database stands apart for now, and the final
-# views are written from the detailed route.
+# The repair on the routed database reads sign-off's parasitics and runs in
+# sessions of its own (flow/eco.tcl says why): repair, scratch route of the
+# changed nets, repeated up to twice when a violation lies against a wire
+# that the scratch route held, and the database with its report.
 $(BUILD)/6_3_eco.stamp: FORCE
 	$(call stamp,$(ECO_HASH))
 
 $(BUILD)/6_3_eco.odb: $(BUILD)/6_2_drt.odb $(BUILD)/6_3_eco.stamp
-	$(call run,$(OPENROAD) flow/eco.tcl,6_3_eco)
+	@rm -f $(BUILD)/eco_retry $(BUILD)/eco_nets_added.txt
+	$(call run,env ECO_STEP=repair $(OPENROAD) flow/eco.tcl,6_3_eco_repair)
+	$(call run,env ECO_STEP=route ECO_ATTEMPT=1 $(OPENROAD) flow/eco.tcl,6_3_eco_route1)
+	@if [ -e $(BUILD)/eco_retry ]; then echo "eco: route again with the nets in $(BUILD)/eco_retry"; fi
+	$(call run,sh -c 'if [ -e $(BUILD)/eco_retry ]; then env ECO_STEP=route ECO_ATTEMPT=2 $(OPENROAD) flow/eco.tcl; fi',6_3_eco_route2)
+	$(call run,sh -c 'if [ -e $(BUILD)/eco_retry ]; then env ECO_STEP=route ECO_ATTEMPT=3 $(OPENROAD) flow/eco.tcl; fi',6_3_eco_route3)
+	$(call run,env ECO_STEP=finish $(OPENROAD) flow/eco.tcl,6_3_eco_finish)
 
 $(BUILD)/6_final.stamp: FORCE
 	$(call stamp,$(FINAL_HASH))
 
 # final.tcl writes 6_final.odb, .def and .v; gds.sh streams the GDS.
-$(BUILD)/6_final.gds: $(BUILD)/6_2_drt.odb $(BUILD)/6_final.stamp
+$(BUILD)/6_final.gds: $(BUILD)/6_3_eco.odb $(BUILD)/6_final.stamp
 	$(call run,$(OPENROAD) flow/final.tcl,6_final)
 	$(call run,bash flow/gds.sh,6_final_gds)
 	$(call run,env IMAGE_STAGE=6_final $(OPENROAD) flow/image.tcl,6_final_image)

@@ -83,6 +83,146 @@ proc record_figures {stage} {
 }
 
 # ==========================================================================
+# Feed rows of the mesh
+# ==========================================================================
+
+# The grid stage runs a VDD strap of M8 through every 25 um, so the VSS
+# feed rows (50 um apart, 25 um along from the VDD rows) lie under VDD
+# straps, and W2 read 6.79% of static drop on VSS with every VSS point
+# 4 um from a VSS strap of M8. Each VDD strap on a VSS feed row moves up by
+# the pair's offset (width and spacing), and a VSS strap with the vias of
+# the VSS strap below it takes its place. M8 and M9 carry no signals and
+# the new V7 vias land on the full-height M7 straps, so no signal wire is
+# touched. The rows follow scripts/power_sources.tcl.
+proc via_layers {box} {
+    set via [$box getTechVia]
+    if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+    }
+    return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+}
+
+# The special boxes of a net in a band of rows: M8 wires and V7 and V8 vias
+proc band_boxes {net y0 y1} {
+    set boxes {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box yMin] < $y0 || [$box yMax] > $y1} continue
+            if {[$box isVia]} {
+                if {[lindex [via_layers $box] 0] ni {M7 M8}} continue
+            } elseif {[[$box getTechLayer] getName] ne "M8"} {
+                continue
+            }
+            lappend boxes [list $swire $box]
+        }
+    }
+    return $boxes
+}
+
+proc copy_box {swire box shift} {
+    if {[$box isVia]} {
+        lassign [$box getViaXY] x y
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+        }
+        return [odb::dbSBox_create $swire $via $x [expr {$y + $shift}] [$box getWireShapeType]]
+    }
+    return [odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [expr {[$box yMin] + $shift}] \
+                [$box xMax] [expr {[$box yMax] + $shift}] [$box getWireShapeType]]
+}
+
+# True when a box of the net on the layer covers the point
+proc net_covers {net layer x y} {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} continue
+            if {[$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] <= $y && $y <= [$box yMax]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+proc m8_straps {net} {
+    set straps {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M8"} {
+                lappend straps [list [$box yMin] [$box yMax]]
+            }
+        }
+    }
+    return [lsort -integer -index 0 $straps]
+}
+
+proc fix_feed_rows {} {
+    global reports
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set vdd [$block findNet VDD]
+    set vss [$block findNet VSS]
+    set stream [open $reports/eco_feed_rows.txt w]
+    puts $stream "VSS feed row   VDD strap of M8 moved            VSS strap of M8 added   vias added V7/V8"
+    set fixed 0
+    for {set row [expr {[$core yMin] + 50 * $dbu}]} {$row < [$core yMax]} {incr row [expr {50 * $dbu}]} {
+        set strap ""
+        foreach candidate [m8_straps $vdd] {
+            if {[lindex $candidate 0] <= $row && $row <= [lindex $candidate 1]} {
+                set strap $candidate
+            }
+        }
+        if {$strap eq ""} continue
+        lassign $strap y0 y1
+        set below ""
+        foreach candidate [m8_straps $vss] {
+            if {[lindex $candidate 1] < $y0} {
+                set below $candidate
+            }
+        }
+        if {$below eq "" || [lindex $below 1] - [lindex $below 0] != $y1 - $y0} {
+            error "eco: no VSS strap of M8 like the VDD strap at [expr {$y0 / double($dbu)}] um below it"
+        }
+        set shift [expr {$y0 - [lindex $below 0]}]
+        set gap [expr {$y0 - [lindex $below 1]}]
+        foreach other [concat [m8_straps $vdd] [m8_straps $vss]] {
+            if {$other eq $strap} continue
+            if {[lindex $other 0] < $y1 + $shift + $gap && [lindex $other 1] > $y0 + $shift - $gap} {
+                error "eco: no room to move the VDD strap of M8 at [expr {$y0 / double($dbu)}] um"
+            }
+        }
+        set vias {M7 0 M8 0}
+        foreach pair [band_boxes $vss {*}$below] {
+            lassign $pair swire box
+            set copy [copy_box $swire $box $shift]
+            if {[$box isVia]} {
+                set bottom [lindex [via_layers $box] 0]
+                lassign [$copy getViaXY] x y
+                set lower [expr {$bottom eq "M7" ? "M7" : "M9"}]
+                if {![net_covers $vss $lower $x $y]} {
+                    error "eco: moved VSS via at ($x, $y) lands on no VSS $lower strap"
+                }
+                dict incr vias $bottom
+            }
+        }
+        foreach pair [band_boxes $vdd $y0 $y1] {
+            lassign $pair swire box
+            copy_box $swire $box $shift
+            odb::dbSBox_destroy $box
+        }
+        puts $stream [format "%8.2f um    %8.2f-%.2f to %.2f-%.2f um   %8.2f-%.2f um      %d/%d" \
+                          [expr {$row / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$y1 / double($dbu)}] \
+                          [expr {($y0 + $shift) / double($dbu)}] [expr {($y1 + $shift) / double($dbu)}] \
+                          [expr {$y0 / double($dbu)}] [expr {$y1 / double($dbu)}] [dict get $vias M7] [dict get $vias M8]]
+        incr fixed
+    }
+    close $stream
+    return $fixed
+}
+
+# ==========================================================================
 # Scratch route
 # ==========================================================================
 
@@ -174,17 +314,18 @@ proc route_scratch {} {
     set bin $dbu
     set halo $dbu
 
-    set stream [open $build/eco_nets.txt]
     set changed {}
-    foreach name [read $stream] {
+    foreach name [eco_nets] {
         set net [$block findNet $name]
         if {$net eq "NULL"} {
             error "eco: changed net $name is not in the DEF"
         }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
         dict set changed $name $net
         grt::add_net_to_route $net
     }
-    close $stream
 
     # The global router gives guides to the changed nets alone
     set_routing_layers -signal M2-M7 -clock M4-M7
@@ -229,8 +370,47 @@ proc route_scratch {} {
     puts $stream [format "%-34s %8d" "cells taken out" $removed]
     close $stream
 
-    detailed_route -output_drc $reports/eco_violations.rpt -droute_end_iter 20 -verbose 1
+    detailed_route -output_drc $reports/eco_violations.rpt -droute_end_iter 12 -verbose 1
     write_def $build/eco_scratch.def
+
+    # A violation against a held wire cannot be mended in this session,
+    # because that wire is fixed here. Such nets join the changed ones,
+    # and the step is run again.
+    set stream [open $reports/eco_violations.rpt]
+    set held {}
+    foreach line [split [read $stream] \n] {
+        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+        foreach source $sources {
+            if {[regexp {^net:(\S+)$} $source -> name] && ![dict exists $changed $name]
+                && $name ni {VDD VSS} && $name ni $held} {
+                lappend held $name
+            }
+        }
+    }
+    close $stream
+    if {[llength $held]} {
+        set stream [open $build/eco_nets_added.txt a]
+        puts $stream $held
+        close $stream
+        set stream [open $build/eco_retry w]
+        puts $stream $held
+        close $stream
+    } else {
+        file delete $build/eco_retry
+    }
+}
+
+# The changed nets, with those that a scratch route added
+proc eco_nets {} {
+    global build
+    set names {}
+    foreach path [list $build/eco_nets.txt $build/eco_nets_added.txt] {
+        if {![file exists $path]} continue
+        set stream [open $path]
+        lappend names {*}[read $stream]
+        close $stream
+    }
+    return [lsort -unique $names]
 }
 
 # The entries of a DEF file's NETS section, by net name, as lists of lines
@@ -259,6 +439,7 @@ proc def_nets {path} {
 proc finish_stage {} {
     global build reports threads figures added resized moved removed rerouted
     source $build/eco_state.tcl
+    set rerouted [eco_nets]
 
     set routed [def_nets $build/eco_scratch.def]
     set input [open $build/eco_full.def]
@@ -285,7 +466,13 @@ proc finish_stage {} {
             if {$first < 0} {
                 error "eco: $name was not routed in the scratch session"
             }
-            set entry [lreplace $entry end end [regsub {\s*;\s*$} [lindex $entry end] ""]]
+            # A net that a scratch route added keeps its old wiring here
+            set own [lsearch $entry {*+ ROUTED*}]
+            if {$own > 0} {
+                set entry [lrange $entry 0 [expr {$own - 1}]]
+            } else {
+                set entry [lreplace $entry end end [regsub {\s*;\s*$} [lindex $entry end] ""]]
+            }
             lappend entry {*}[lrange [dict get $routed $name] $first end]
         }
         foreach entry_line $entry {
@@ -300,6 +487,7 @@ proc finish_stage {} {
     }
     read_libraries
     read_layout $build/eco_routed.def
+    fix_feed_rows
     set_routing_layers -signal M2-M7 -clock M4-M7
     check_antennas -report_file $reports/eco_antennas.rpt
     write_db $build/6_3_eco.odb
@@ -332,6 +520,26 @@ proc finish_stage {} {
     puts $stream [format "Cells removed %29d" $removed]
     puts $stream [format "Nets rerouted %29d" [llength $rerouted]]
     puts $stream [format "Router violations %25d" $violations]
+    puts $stream ""
+    puts $stream "Registers moved ahead of a clock delay cell (gain and slacks in ps)"
+    puts $stream [format "  %-44s %-34s %6s %8s %8s" register "from net" gain "path" "inputs"]
+    dict for {name move} $skew_moves {
+        lassign $move leaf trunk gain before inputs
+        puts $stream [format "  %-44s %-34s %6.1f %+8.1f %+8.1f" [plain_name $name] $leaf $gain $before $inputs]
+    }
+    puts $stream ""
+    puts $stream "Clock pins given a delay cell, offsets from the registers' mean in ps (SS, FF)"
+    puts $stream [format "  %-70s %-6s %-20s %16s %16s" sinks kind cells before after]
+    dict for {names move} $window_moves {
+        lassign $move kind master count ss_before ff_before ss ff
+        puts $stream [format "  %-70s %-6s %-20s %+7.1f %+7.1f  %+7.1f %+7.1f" $names $kind \
+                          [expr {$count ? "$count x $master" : "none fits"}] $ss_before $ff_before $ss $ff]
+    }
+    puts $stream ""
+    puts $stream "Feed rows of the mesh"
+    set rows [open $reports/eco_feed_rows.txt]
+    puts -nonewline $stream [read $rows]
+    close $rows
     puts $stream ""
     puts $stream "Scratch route"
     set scratch [open $reports/eco_scratch.txt]
@@ -379,6 +587,9 @@ proc finish_stage {} {
 # and the finish step builds the database and the report.
 set step $::env(ECO_STEP)
 if {$step eq "route"} {
+    if {$::env(ECO_ATTEMPT) == 1} {
+        file delete $build/eco_nets_added.txt
+    }
     route_scratch
     exit
 } elseif {$step eq "finish"} {
@@ -388,7 +599,20 @@ if {$step eq "route"} {
     error "eco: unknown step $step"
 }
 
-signoff_parasitics $build/6_2_drt.odb $build/eco_parasitics_in $threads
+# ECO_PARASITICS_IN may name the folder of a sign-off run on the same
+# routing (the final database differs from the detailed route only by
+# filler cells), which saves the extraction; the make stage extracts.
+if {[info exists ::env(ECO_PARASITICS_IN)] && $::env(ECO_PARASITICS_IN) ne ""} {
+    set parasitics_in $::env(ECO_PARASITICS_IN)
+    foreach tag {SS FF} {
+        if {![file exists $parasitics_in/parasitics/$tag.spef]} {
+            error "eco: no $tag.spef in $parasitics_in"
+        }
+    }
+} else {
+    set parasitics_in $build/eco_parasitics_in
+    signoff_parasitics $build/6_2_drt.odb $parasitics_in $threads
+}
 
 read_libraries
 read_db $build/6_2_drt.odb
@@ -402,11 +626,11 @@ set block [ord::get_db_block]
 # estimates are made first and then overwritten by the SPEF, so that the
 # nets that repair changes are estimated again from placement, where they
 # would otherwise lose their wires (EST-0027).
-read_parasitics $build/eco_parasitics_in
+read_parasitics $parasitics_in
 read_sdc $::env(SDC_FILE)
 flow_constraints
 estimate_parasitics -placement
-read_parasitics $build/eco_parasitics_in
+read_parasitics $parasitics_in
 
 set figures {}
 record_figures routed
@@ -493,7 +717,231 @@ foreach inst [$block getInsts] {
 repair_design -slew_margin 10 -max_utilization 80
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 80 \
     -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+
+# ==========================================================================
+# Launch skew
+# ==========================================================================
+
+# Where sizing leaves a setup miss, a register that starts the path and
+# hangs behind balance delay cells of the tree moves to the input net of
+# one of them, so that it launches earlier by the delay skipped. The walk
+# up from its clock pin passes leaf buffers and delay cells and stops at a
+# clock gate. The nearest delay cell that clears the path by 5 ps is taken,
+# when the register's own inputs keep 10 ps of setup slack after the move
+# and its leaf net keeps other loads. Hold repair follows.
+proc input_setup_slack {cell} {
+    set worst 1e9
+    foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin direction] ne "input" || [get_property $pin name] eq "CLK"} continue
+        set slack [get_property $pin slack_max]
+        if {$slack ne "INF" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+set skew_moves {}
+set skew_nets {}
+# The path objects die with the first change, so their figures are read first
+set failing {}
+foreach path [find_timing_paths -path_delay max -scenes ss -slack_max 0 \
+                  -group_path_count 1000 -endpoint_path_count 1] {
+    lappend failing [list [get_property $path startpoint] [get_property $path slack]]
+}
+foreach start_slack $failing {
+    lassign $start_slack start before
+    set iterm [sta::sta_to_db_pin $start]
+    if {$iterm eq "NULL" || $iterm eq ""} continue
+    set cell [get_cells -of_objects $start]
+    set inst [$iterm getInst]
+    set clock_pin [$inst findITerm CLK]
+    set name [get_full_name $cell]
+    if {$clock_pin eq "NULL" || [dict exists $skew_moves $name]} continue
+    set leaf [$clock_pin getNet]
+    if {[llength [$leaf getITerms]] < 3} continue
+    set arrival [clock_arrival_ps $name/CLK ss]
+    set inputs [input_setup_slack $cell]
+    set net $leaf
+    for {set hop 0} {$hop < 4} {incr hop} {
+        set driver [net_driver $net]
+        if {$driver eq "" || [[$driver getInst] findITerm A] eq "NULL"} break
+        set buffer [$driver getInst]
+        set net [[$buffer findITerm A] getNet]
+        if {![string match clkdelay_* [$buffer getName]]} continue
+        set gain [expr {$arrival - [clock_arrival_ps [$buffer getName]/A ss]}]
+        if {$inputs - $gain < 10.0} break
+        if {$before + $gain < 5.0} continue
+        # The tree's nets are marked against repair, and odb refuses to
+        # rewire a marked net
+        $leaf setDoNotTouch 0
+        $net setDoNotTouch 0
+        $clock_pin disconnect
+        $clock_pin connect $net
+        $leaf setDoNotTouch 1
+        $net setDoNotTouch 1
+        dict set skew_moves $name [list [$leaf getName] [$net getName] $gain $before $inputs]
+        dict set skew_nets [$leaf getName] 1
+        dict set skew_nets [$net getName] 1
+        break
+    }
+}
+
+# ==========================================================================
+# Clock windows
+# ==========================================================================
+
+# The tree stage places the SRAM clocks 10 to 40 ps ahead of the
+# registers' mean and the port registers within 30 ps of it, on its own
+# estimates. Where sign-off's extraction puts a macro more than 38 ps ahead
+# at SS, or a port register more than 28 ps ahead, a delay cell goes in
+# front of its clock pin. The cells are tried from the shortest delay up,
+# and the first one that brings the sink inside its window at SS and FF,
+# with 5 ps of setup slack left on the paths that the sink starts, stays.
+proc output_setup_slack {inst} {
+    set worst 1e9
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [signal_net $iterm] eq ""} continue
+        set pin [sta::find_pin [plain_name "[$inst getName]/[[$iterm getMTerm] getName]"]]
+        set slack [get_property $pin slack_max]
+        if {$slack ne "INF" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+proc sink_offsets {iterms} {
+    set offsets {}
+    foreach corner {ss ff} {
+        set worst ""
+        foreach iterm $iterms {
+            set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            set time [clock_arrival_ps [plain_name $name] $corner]
+            if {$time eq ""} continue
+            set offset [expr {$time - [dict get $::window_means $corner]}]
+            if {$worst eq "" || abs($offset) > abs($worst)} {
+                set worst $offset
+            }
+        }
+        lappend offsets $worst
+    }
+    return $offsets
+}
+
+# Tries the delay cells on a group of clock pins of one net; returns the
+# chosen cells or "" after putting the pins back
+proc delay_sinks {block iterms low high} {
+    set net [[lindex $iterms 0] getNet]
+    set box [[lindex $iterms 0] getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set insts [lsort -unique [lmap iterm $iterms {$iterm getInst}]]
+    set marked [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    foreach count {1 2} {
+        foreach master {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R} {
+            insert_delay $block $net $iterms $count $master $location
+            lassign [sink_offsets $iterms] ss ff
+            set outputs [tcl::mathfunc::min {*}[lmap inst $insts {output_setup_slack $inst}]]
+            set cells {}
+            set chain [[lindex $iterms 0] getNet]
+            while {[$chain getName] ne [$net getName]} {
+                set cell [[net_driver $chain] getInst]
+                lappend cells $cell
+                set chain [[$cell findITerm A] getNet]
+            }
+            if {$ss >= $low && $ss <= $high && $ff >= $low && $ff <= $high && $outputs >= 5.0} {
+                $net setDoNotTouch $marked
+                return [list $cells $master $count $ss $ff]
+            }
+            foreach iterm $iterms {
+                $iterm disconnect
+                $iterm connect $net
+            }
+            foreach cell $cells {
+                set output [[$cell findITerm Y] getNet]
+                odb::dbInst_destroy $cell
+                odb::dbNet_destroy $output
+            }
+        }
+    }
+    $net setDoNotTouch $marked
+    return ""
+}
+
+set window_moves {}
+set window_nets {}
+set ::window_means [dict create ss [mean_arrival_ps ss] ff [mean_arrival_ps ff]]
+set window_cells {}
+
+# Macros, by the net that clocks them
+set macro_groups {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm clk]
+    lassign [sink_offsets [list $iterm]] ss ff
+    if {$ss ne "" && -$ss > 38.0} {
+        dict lappend macro_groups [[$iterm getNet] getName] $iterm
+    }
+}
+
+# Port registers, as the project's clock check finds them. The scan enable
+# and mode are held by case analysis in that check, and are left out here.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set inputs [lmap port [all_inputs] {
+    set name [get_full_name $port]
+    expr {$name in $clock_ports || $name in {rst_n presetn scan_en scan_mode} ? [continue] : $port}
+}]
+set port_groups {}
+foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
+                  [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+    set inst [$block findInst [get_full_name $cell]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    if {[[$iterm getNet] getSigType] ne "CLOCK"} continue
+    lassign [sink_offsets [list $iterm]] ss ff
+    if {$ss ne "" && $ss < -28.0} {
+        dict set port_groups [$inst getName] $iterm
+    }
+}
+
+set trials {}
+dict for {net iterms} $macro_groups {
+    lappend trials [list macro $iterms -38.0 -12.0]
+}
+dict for {name iterm} $port_groups {
+    lappend trials [list port [list $iterm] -28.0 28.0]
+}
+foreach trial $trials {
+    lassign $trial kind iterms low high
+    set net [[lindex $iterms 0] getNet]
+    lassign [sink_offsets $iterms] ss_before ff_before
+    set result [delay_sinks $block $iterms $low $high]
+    set names [lmap iterm $iterms {plain_name [[$iterm getInst] getName]}]
+    if {$result eq ""} {
+        dict set window_moves [join $names ", "] [list $kind none 0 $ss_before $ff_before $ss_before $ff_before]
+        continue
+    }
+    lassign $result cells master count ss ff
+    dict set window_moves [join $names ", "] [list $kind $master $count $ss_before $ff_before $ss $ff]
+    dict set window_nets [$net getName] 1
+    foreach cell $cells {
+        lappend window_cells $cell
+        dict set window_nets [[[$cell findITerm Y] getNet] getName] 1
+        $cell setDoNotTouch 1
+    }
+}
+
 repair_timing -hold -hold_margin 5 -max_utilization 80 -skip_buffer_removal
+foreach cell $window_cells {
+    $cell setDoNotTouch 0
+}
 
 # ==========================================================================
 # Placement
@@ -570,7 +1018,8 @@ foreach inst [lsort -unique $clock_cells] {
     }
 }
 foreach net $clock_nets {
-    if {[dict exists $changed [$net getName]]} {
+    if {[dict exists $changed [$net getName]] && ![dict exists $skew_nets [$net getName]]
+        && ![dict exists $window_nets [$net getName]]} {
         error "eco: clock net [$net getName] was changed"
     }
 }
@@ -606,7 +1055,7 @@ puts $stream $rerouted
 close $stream
 
 set stream [open $build/eco_state.tcl w]
-foreach name {figures added resized moved removed rerouted} {
+foreach name {figures added resized moved removed rerouted skew_moves window_moves} {
     puts $stream [list set $name [set $name]]
 }
 close $stream

@@ -5,7 +5,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/common.tcl
 
-read_db $build/6_2_drt.odb
+read_db $build/6_3_eco.odb
 
 # Filler cells take every free site. The decap cells stay out, because
 # the router did not see them.
