@@ -114,19 +114,18 @@ is a run of a later stage stay open until that run has been made.
        cycles.
      - Macro power in the sign-off power report of the routed design, and
        static IR drop.
-     - measured, not settled (ccc8766, whole run W1): sign-off's power
-       report on the routed netlist at TT over the workload gives 69.5 mW,
-       of which 39.3 mW in the macros: 33.6 mW are the specification's
-       per-macro figures (2.0 mW for each 256x128, 1.2 mW for each 256x64
-       and 256x32), which sign-off adds as stated whatever the clock does,
-       and 5.7 mW the macros' Liberty power. The estimate from the
-       workload's macro clock activity (every macro clocked in 5.4% of
-       the cycles) and the Liberty energy per access is 5.65 mW for all
-       twenty macros (``scripts/macro_power.py``, bus plan and integration
-       datasheet). Static drop was 3.22% on VDD in W1; with the M8 straps
-       moved through the feed-point rows an own analysis of the same
-       power on the F5 database read 1.63% (runs/closure.rst); the drop
-       of the second pass has not been measured by sign-off
+     - measured, not settled (04b75ad, whole run W3 on F7): sign-off's
+       power report on the routed netlist at TT over the workload gives
+       73.0 mW, of which 39.3 mW in the macros: 33.6 mW are the
+       specification's per-macro figures (2.0 mW for each 256x128, 1.2 mW
+       for each 256x64 and 256x32), which sign-off adds as stated whatever
+       the clock does, and 5.7 mW the macros' Liberty power. The estimate
+       from the workload's macro clock activity and the Liberty energy per
+       access is 5.65 mW for all twenty macros (``scripts/macro_power.py``,
+       bus plan and integration datasheet). Static drop passes in W3 with
+       VDD 1.19% and VSS 1.67% (W1: 3.22% and 2.56%; W2: 1.19% and 6.79%,
+       before the repair stage put VSS straps of M8 through the VSS feed
+       rows)
    * - 11
      - The ``pclk`` domain holds under 100 flops, so its chain cannot be
        balanced with the core chains.
@@ -159,15 +158,16 @@ is a run of a later stage stay open until that run has been made.
      - minor
      - SRAM clock pins arrive about 25 ps ahead of the flops.
      - Sign-off hold at FF on the routed design.
-     - passes at sign-off (ccc8766, whole run W1): hold at FF on every
-       input of the twenty macros, worst +4.7 ps
-       (``u_l3.u_linebuf.u_bank3.u_ram_hi.u_macro/addr_in[4]``), with
-       the caveat of sign-off that the macros' timing views are typical
-       only. On the global-route database of the second pass (run G7,
-       placement estimates) the macro clocks lead the registers' mean by
-       +18.6 to +45.8 ps at SS and +12.0 to +26.9 ps at FF, four of them
-       over the 40 ps planned; the routed status of that pass is open
-       until its whole sign-off run
+     - passes at sign-off (04b75ad, whole run W3 on F7): hold at every
+       corner passes, worst +0.2 ps at FF (``scan_in[4]`` to
+       ``u_rst_core.stage3``), with the caveat of sign-off that the
+       macros' timing views are typical only. The project's clock check
+       on F7 with W3's parasitics finds sixteen macros +20.2 to +39.9 ps
+       ahead of the registers' mean at SS and +12.9 to +26.7 ps at FF,
+       four of them after a delay buffer of the repair stage; the four of
+       L3 banks 2 and 3 lead by +51.3 to +54.3 ps at SS, over the 40 ps
+       planned, because any delay that brings them inside it costs their
+       read paths their setup margin
    * - 15
      - The slot position, handshakes and bank addresses would run about
        200 um from a central controller.
@@ -175,16 +175,14 @@ is a run of a later stage stay open until that run has been made.
      - Each layer derives its bank addresses and masks locally, and the
        bus plan lists every bus over 100 um.
      - Bus plan table from the routed design at both corners.
-     - measured (ccc8766): the bus plan (doc/bus_plan.rst) gives every
+     - measured (04b75ad): the bus plan (doc/bus_plan.rst) gives every
        bus over 100 um with its stations and their placed locations,
        layers, repeaters and worst setup and hold at SS and FF, generated
-       by ``scripts/bus_table.tcl`` from the routed database of run F5
-       with sign-off's parasitics of run W1; the longest is the decoder
-       bus between its stations (567 um, +250.3 ps setup, +97.8 ps hold);
-       the only negative slack is the register read
-       ``u_cdc.access_addr`` (-15.5 ps), which the second pass removes
-       from the crossing; the table of the second pass is open until its
-       whole sign-off run
+       by ``scripts/bus_table.tcl`` from the routed database of run F7
+       with sign-off's parasitics of run W3; the longest is the decoder
+       bus between its stations (514 um, +295.6 ps setup at SS, +128.1 ps
+       hold at FF); the only negative slack is the register read from
+       ``u_cdc`` into ``u_coef`` (-10.5 ps), part of the open setup miss
    * - 16
      - The reset synchronizer output falls asynchronously and drives
        synchronous resets, so an APB write in flight can land at a wrong

@@ -552,11 +552,14 @@ The grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, M7
 straps at 10.8 um and an M8 and M9 mesh at 25 um, and M8 and M9 carry no
 signals. Each macro receives M5 straps down to its M4 supply pins. Static
 drop is at most 3% per rail, with 2.0 mW for each 256x128 macro and 1.2 mW
-for each smaller macro, fed at points on a 50 um grid on M9. The VDD
-straps of M8 (2 um wide) pass through the rows of the VDD feed points, so
+for each smaller macro, fed at points on a 50 um grid on M9. Each rail's
+straps of M8 (2 um wide) pass through the rows of its own feed points, so
 that the current of a feed point spreads on M8 and M9 from the point
 itself. With the feed points 10 um from the nearest M8 strap, VDD dropped
-3.22% in run W1.
+3.22% in run W1. The grid stage gives the VDD rows their straps, and the
+repair stage moves the VDD straps that cross a VSS row and puts VSS
+straps there (VSS dropped 6.79% in run W2 without them, 1.67% with them in
+trial I7).
 
 8.4 Threshold voltages
 ----------------------

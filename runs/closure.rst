@@ -2,9 +2,9 @@
 .. closure.rst : second full pass, trials and fixes by class
 .. ==========================================================================
 
-=====================================================
-Second full pass: runs S3, P6, C6, G6, C7, G7, D4 and F6
-=============================================================
+========================================================
+Second full pass: runs S3 to F6, W2, E2 to E4, F7 and W3
+========================================================
 
 1. Summary
 ==========
@@ -16,8 +16,9 @@ the databases of P5 and F5, and every fix that the trials supported went
 into one second full pass: synthesis S3 of the changed RTL, placement P6,
 clock tree C6 and global route G6. The macro clocks of G6 then called for
 one more change of the tree stage (C7 and G7), on which the detailed route
-D4 and the final stage F6 ran. The whole sign-off run W2 of this pass
-has not been made.
+D4 and the final stage F6 ran. The whole sign-off run W2 on F6 (section
+11) led to the repair stage on the routed database (section 12), whose
+result F7 went through the whole sign-off run W3 (section 13).
 All figures are at SS with 5% OCV and 30 ps of setup uncertainty unless
 marked. Trial folders are not part of the flow; the trial scripts were
 run by hand and are not kept.
@@ -186,25 +187,25 @@ and reorders the scan chains by clock leaf (9,749 flops moved, 121 to 207
 leaves a chain). The census of the tree databases
 (``scripts/clock_census.tcl``) and the arrival reports of the stage give:
 
-=================================  =============  =============
-Item                               C5             C6
-=================================  =============  =============
-Cells (taps and fill left out)     87,103         82,742
-Clock gates                        146            523
-Tree cells                         4,035          3,672
-Delay cells                        2,360          1,327
-Insertion at SS, mean              472.3 ps       411.8 ps
-Insertion at SS, range             386.8 to 511.8 328.7 to 480.5
-Insertion at FF, mean              285.3 ps       246.3 ps
-Insertion at FF, range             228.3 to 309.0 197.8 to 286.4
-Hold buffers                       9,022          4,901
-Hold buffers to scan inputs        5,083          633
-Hold buffers to data inputs        1,289          1,725
-Hold buffers to SRAM inputs        632            576
-Hold buffers to several kinds      1,906          1,854
-Setup after repair                 -4.9 ps        -23.7 ps
-Hold after repair, FF              +3.9 ps        +0.2 ps
-=================================  =============  =============
+=================================  ================  ================
+Item                               C5                C6
+=================================  ================  ================
+Cells (taps and fill left out)     87,103            82,742
+Clock gates                        146               523
+Tree cells                         4,035             3,672
+Delay cells                        2,360             1,327
+Insertion at SS, mean              472.3 ps          411.8 ps
+Insertion at SS, range             386.8 to 511.8    328.7 to 480.5
+Insertion at FF, mean              285.3 ps          246.3 ps
+Insertion at FF, range             228.3 to 309.0    197.8 to 286.4
+Hold buffers                       9,022             4,901
+Hold buffers to scan inputs        5,083             633
+Hold buffers to data inputs        1,289             1,725
+Hold buffers to SRAM inputs        632               576
+Hold buffers to several kinds      1,906             1,854
+Setup after repair                 -4.9 ps           -23.7 ps
+Hold after repair, FF              +3.9 ps           +0.2 ps
+=================================  ================  ================
 
 The ranges include the groups moved for setup. The targets of a mean under
 350 ps, a spread under 50 ps and fewer than a third of the hold buffers
@@ -424,3 +425,238 @@ The final stage F6 placed the fill, wrote the netlist and streamed the
 GDS in 2.5 minutes. The layout picture in the README is that of F6. No
 check has been run on F6 yet: neither the whole sign-off run W2 nor the
 project's own checks, which are the first work of the next session.
+
+11. Whole sign-off run W2 on F6
+===============================
+
+W2 ran on the final database of F6 in about 64 minutes on 10 cores
+(``runs/signoff_w2.txt``). Its pending list held only the slack row. Every
+class that W1 failed passed except slack and IR drop: routing, DRC and LVS
+are clean, electrical passes (no pin over the slew limit at any corner),
+and the goals check reads all eight figures, the macro area among them.
+
+.. code-block:: text
+
+   OPEN  slack        39 of 42 items passed, 1891 s
+         fail setup/func/SS: -0.043616 ns (at least 0), u_cdc.access_addr[3]$_DFFE_PP_/QN to u_coef.rdata[18]$_DFFE_PP_/D; 24 of 21769 endpoints miss, by 0.317 ns in all
+         fail hold/func/FF: -0.000408 ns (at least 0), u_l2.u_act.high_part_q[20]$_DFF_P_/QN to u_l2.u_act.low_part_q[21]$_DFF_P_/SI; 1 of 21766 endpoints miss
+   FAIL  ir           1 of 2 items passed, 2092 s
+         fail drop/VSS: 6.7893 % (at most 3), 47.5 mV at clkbuf_1_0__f_u_l4.u_mac.engine_clk_split4 (291.33, 5.94)
+   SIGNOFF FAIL sru (not signed off): 26 passed; failed: ir; open: slack
+
+The register read now starts from ``clk`` registers, as the second pass
+intended, but the decode and read multiplexer still take 890 ps, and the
+launching registers sit behind two balance delay cells (clock arrival
+422 ps against 355 ps at the capturing ``u_coef.rdata``). The other misses
+are the PReLU stages of L1 and L4, also with the launch clock later than
+the capture clock (419 ps against 382 ps for L1). The excepted endpoints
+fell from 13,630 to 1,532 with the crossing change.
+
+VDD dropped 1.19%, well inside the limit, but VSS dropped 6.79%. No cell
+on VSS was below 24 mV, so the drop lay between the feed points and the
+mesh, not in the rails. The grid stage runs a VDD strap of M8 every 25 um,
+and so a VDD strap passes under every VSS feed row (y = 52.16 and
+102.16 um) as well as under the VDD rows. The nearest VSS straps of M8
+lie 4 um below the VSS rows, where the grid of W1 had them 8.4 um below.
+Why sign-off's solver reads so much more drop from the new offset than
+from the old one was not analysed. Trial I7 moved each VDD strap of M8 on a VSS feed row up by 5 um
+and put a VSS strap with the vias of its neighbour in its place, on a copy
+of F6, and sign-off's IR check alone (``--only ir``) then read:
+
+======  ========  =========
+Rail    W2        I7
+======  ========  =========
+VDD     1.19%     1.19%
+VSS     6.79%     1.67%
+======  ========  =========
+
+M8 and M9 carry no signal and the new V7 vias land on the full-height M7
+straps, so the change touches no signal wire, and it went into the repair
+stage (section 12) rather than into a new full pass. The grid stage still
+builds the old rows; the next full pass should give each rail its own
+rows of M8 there.
+
+The project's own checks on F6, with W2's parasitics where they need them:
+
+======================  =====================================================
+Check                   Result on F6
+======================  =====================================================
+Layout and floorplan    pass
+Four-state reset        pass on the RTL and on the routed netlist
+Scan flush              pass, nine chains, 47,198 bits, routed netlist
+Hand-off views          built, view check pass
+Bus table               pass, 66 buses over 100 um, 28 plan segments
+Clock check             fail, 20 passed and 9 failed
+======================  =====================================================
+
+The clock check found nine macros more than 40 ps ahead of the registers'
+mean at SS (+44.8 to +59.8 ps; +27.5 to +33.9 ps at FF), and two port
+registers of the east stream group 35.6 and 37.8 ps early at SS, against
+30. On G7's estimates the worst macro was +45.8 ps and every port group was
+within 24.3 ps, so extraction moved the macro leads by up to 14 ps.
+
+12. Repair stage on the routed database
+=======================================
+
+The repair stage (``flow/eco.tcl``, ``make eco``) now stands between the
+detailed route and the final stage, so ``make signoff`` runs it. It
+reads sign-off's extraction of the detailed route for SS and FF, and runs
+in sessions of its own:
+
+* Repair. Slew is repaired with 10% in hand, setup by sizing and
+  buffering, then the launch skew and clock window steps below, then hold
+  with 5 ps over the SDC's 8 ps. The tree's cells and nets are marked
+  against repair. Cells that repair left alone are locked while the new
+  and resized cells are legalized, and every net whose pins changed loses
+  its wire.
+* Route. A scratch session reads the repaired block from DEF, gives the
+  changed nets guides from the global router, turns the wires of every
+  other net within 1 um of them into fixed special wiring, removes the
+  rest of the block, and routes the changed nets with the detailed
+  router. Nets whose held wires a violation touches are added to the
+  changed nets, and make calls the step again, twice at most.
+* Finish. The routed nets are spliced into the block's DEF, the power
+  mesh gets its feed rows (section 11), and the database is extracted by
+  sign-off again and timed for the report ``eco_report.txt``.
+
+Launch skew. The misses that sizing leaves start at registers that hang
+behind balance delay cells of the tree. Such a register moves to the
+input net of the nearest delay cell above it whose skipped delay clears
+the path by 5 ps, when the register's own inputs keep 10 ps of setup
+slack. Clock windows. A macro more than 38 ps ahead of the registers'
+mean at SS, or a port register more than 28 ps ahead, gets a delay
+buffer in front of its clock pin, of the first size that brings it
+inside its window at SS and FF while the paths that it starts keep 5 ps
+of setup slack.
+
+E2 was the first trial, with repair only, on W2's extraction. The scratch
+route of its 114 changed nets (13,413 nets held in part, 11,427 cells
+kept) took 18 minutes and 13.6 GB and left two M2 shorts, both against
+held wires, which led to the repeated route step. Its figures, with
+sign-off's extraction of the repaired database:
+
+.. code-block:: text
+
+   figure           routed                 repaired               rerouted
+   setup ss         -43.6 (24)             -23.6 (7)              -23.7 (11)
+   hold ss          +2.2 (0)               +6.3 (0)               +6.3 (0)
+   slew ss          0.0 (0)                0.0 (0)                0.0 (0)
+   setup ff         +538.3 (0)             +538.3 (0)             +537.0 (0)
+   hold ff          -0.4 (1)               +5.0 (0)               +5.1 (0)
+
+Sizing cleared the register read's worst path (-43.6 ps) and left the
+PReLU paths of L1 (-23.7 ps) and L4 (-11.5 ps) and two register reads
+(-15.9 and -7.2 ps), which is what the two clock steps were added for.
+
+E3 is the stage as the flow runs it (``make final``, flow d820464) on D4.
+Its own extraction of D4 reproduced W2's timing exactly (-43.6 ps, 24
+endpoints). It took 62 minutes on 8 threads: 13 minutes of extraction and
+repair, a first scratch route of 178 nets (18 minutes, 13.8 GB) that left
+four M2 shorts against held wires, a second one with those four nets
+added (182 nets, 14 minutes, no violation), and 16 minutes of extraction
+and timing of the result. The first final stage on it left the fill
+without supply connections, because a database read from DEF keeps no
+global connection rules, and the project's layout check failed on
+2,037,562 supply pins. The final stage now sets the rules again (flow
+04b75ad), and F7 is that stage's second run, in 1.7 minutes; its layout
+check passes.
+
+.. code-block:: text
+
+   Registers moved ahead of a clock delay cell (gain and slacks in ps)
+     register                                     from net                             gain     path   inputs
+     u_l1.u_mac.result_q[0][1]$_DFF_P_            clkdelay_575_net                     30.5    -23.6   +500.9
+     u_l4.u_act.slope_q[3]$_DFF_P_                clknet_leaf_120_clk_regs             72.8    -11.6   +478.0
+
+   figure           routed                 repaired               rerouted
+   setup ss         -43.6 (24)             -16.0 (5)              -16.2 (9)
+   hold ss          +2.2 (0)               +6.3 (0)               +6.3 (0)
+   setup ff         +538.3 (0)             +538.3 (0)             +537.6 (0)
+   hold ff          -0.4 (1)               +5.0 (0)               +0.1 (0)
+
+The clock window step put one BUFx2 (SLVT) in front of four macros (L1
+banks 0 and 2, L2 banks 0 and 1, now 22.1 to 31.7 ps ahead at SS and 14.2
+to 20.5 ps at FF) and of ``u_axis_in.s_axis_tready``. No delay cell fits
+the four macros of L3 banks 2 and 3 (51.3 to 54.2 ps ahead at SS): any
+cell that brings them inside 38 ps leaves less than 5 ps of setup slack
+on their read paths. The step also missed the two early registers of the
+east stream group, because it looked their names up in the database with
+the bus brackets unescaped. The launch skew step moved one register of
+each PReLU stage, and since the step ran once, the next register of the
+same stage then set the worst path: L1 at -16.2 ps (from
+``result_q[0][2]``) and L4 at -14.5 ps (from ``slope_q[6]``). The register
+read into ``u_coef.rdata`` ended at -10.5 ps; on placement estimates it
+passed during the repair, so the skew step did not see it.
+
+E4 was a trial of two changes to the stage on W2's extraction, in a folder
+of its own: the skew step runs up to three times and also takes paths
+within 5 ps, and the port registers are found with their names as the
+timer gives them. It moved seven registers (gains of 30 to 73 ps) and
+gave a delay cell to the two east stream registers (-38.0 to -19.6 ps at
+SS) and to six input registers of the west stream. Setup improved and
+hold got worse:
+
+.. code-block:: text
+
+   figure           routed                 repaired               rerouted
+   setup ss         -43.6 (24)             -10.2 (2)              -11.7 (5)
+   hold ss          +2.2 (0)               +6.3 (0)               +6.3 (0)
+   hold ff          -0.4 (1)               +5.0 (0)               -5.2 (4)
+
+The hold misses at FF end on ``u_l4.u_act.slope_q`` registers, launched by
+coefficient words of L4, and on ``u_coef.rdata[25]`` from ``scan_en``;
+the repair saw them above its 5 ps margin on placement estimates of the
+changed clock nets. E4's changes were not put into the flow, and W3 ran on
+E3's stage. Setup of the PReLU stages (-11.7 ps on L1 in E4) and of the
+register read still want a change at their cause: the tree stage should
+not put the launching registers of those stages behind balance delay
+cells, or the stages need a register more.
+
+13. Whole sign-off run W3 on F7
+===============================
+
+W3 ran on F7 in 57 minutes on 10 cores (11.4 GB, ``runs/signoff_w3.txt``)
+and ended ``SIGNOFF FAIL`` with routing and DRC failed and slack open.
+Against W2:
+
+==========================  ==============================  ==============================
+Item                        W2 (F6)                         W3 (F7)
+==========================  ==============================  ==============================
+Setup, SS                   -43.6 ps, 24 endpoints          -16.2 ps, 9 endpoints
+Setup TNS, SS               -317 ps                         -73.9 ps
+Hold, FF                    -0.4 ps, 1 endpoint             +0.2 ps
+Hold, SS                    +2.2 ps                         +6.3 ps
+Static drop, VDD and VSS    1.19% and 6.79%                 1.19% and 1.67%
+Slew, worst at SS           under the limit                 0.287 ns (limit 0.32)
+Routing rules               pass                            70 violations
+DRC, sampled windows        pass                            28 markers
+Power at TT                 73.0 mW                         73.0 mW
+==========================  ==============================  ==============================
+
+Sign-off's setup figure equals the stage's own timing of E3 to the
+picosecond. The 70 routing violations and 28 DRC markers all lie in the
+logic band between x = 189 and 348 um, and every one that was looked up
+touches a net that the repair stage rerouted and a neighbour that its
+scratch route held as special wiring. The scratch route's router counted
+none, which suggests that it does not judge corner spacing and
+end-of-line rules against that wiring; this was not analysed further. The next version of the stage should route the held
+neighbours inside the window as ordinary nets, or end with a check of the
+spliced database by the router.
+
+.. code-block:: text
+
+   FAIL  routing      5 of 12 items passed, 3388 s
+         fail rules/Corner_Spacing/M2: 17 ... _006087_ and net16213 at 224.957 33.921 um ...
+         fail rules/Corner_Spacing/M3: 30 ... _005526_ and net16315 at 194.139 20.352 um ...
+         fail rules/Lef58EolKeepOut/M4: 15 ... _053098_ and net30052 at 220.693 35.328 um ...
+   FAIL  drc          3 of 6 items passed, 2185 s
+         fail rule/M3.S.6: 17 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+
+The project's own checks on F7, with W3's parasitics where they need
+them: the layout check, the four-state runs on the RTL and on the routed
+netlist, the scan flush of all nine chains (47,198 bits), the views and
+their check, and the bus table pass. The clock check fails on five items
+(24 passed): the four macros of L3 banks 2 and 3 (+51.3 to +54.3 ps ahead
+at SS) and the east stream group (-37.9 ps). The register insertion at SS
+is 298.8 to 457.9 ps (mean 388.6 ps), and at FF 181.3 to 273.3 ps (mean
+233.7 ps).

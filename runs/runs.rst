@@ -45,6 +45,13 @@ C7     8147280    3   clock tree        -23.7     -92.2      0.2   -         -  
 G7     8147280    3   global route      -53.5     -527       10.0  0         -       65,419
 D4     8147280    3   detailed route    -         -          -     -         0       65,419
 F6     8147280    3   final, GDS        -         -          -     -         -       65,419
+W2     8147280    3   sign-off, F6      -43.6     -317       -0.4  -         pass    65,419 (11,350)
+E2     8147280    3   repair trial      -23.7     -          +5.1  -         2       65,419
+I7     8147280    3   grid trial, F6    -         -          -     -         -       65,419
+E3     8147280    3   repair stage      -16.2     -          +0.1  -         0       65,419
+F7     8147280    3   final, GDS        -         -          -     -         -       65,419
+W3     8147280    3   sign-off, F7      -16.2     -73.9      +0.2  -         28      65,419 (11,354)
+E4     8147280    3   repair trial      -11.7     -          -5.2  -         0       65,419
 =====  =========  ==  ================  ========  =========  ====  ========  ======  ======================
 
 The records of the runs are:
@@ -69,4 +76,11 @@ The records of the runs are:
   class that W1 left open, and the trials of the power grid (I0 to I6)
   and of the clock tree (T1 to T7). D3 was stopped when the build folder
   was lost with the machine, and the flow was run again from synthesis.
-  D4 ended with no violation, and no check has been run on F6 yet.
+  D4 ended with no violation. W2 is the whole sign-off run on F6 (its
+  lines in ``signoff_w2.txt``), I7 a trial of the grid's feed rows on a
+  copy of F6 with sign-off's IR check alone, E2 and E4 trials of the
+  repair stage on D4 with W2's extraction, E3 the repair stage of the flow,
+  F7 the final stage on it and W3 the whole sign-off run on F7 (its lines
+  in ``signoff_w3.txt``). The slack of E2 to E4 is that of sign-off's
+  extraction of the repaired database, timed by the stage, and their DRC
+  column counts the scratch route's violations.

@@ -12,8 +12,8 @@ the project's own Yosys and OpenROAD Tcl flow.
 
 ![Final layout](runs/img/final.png)
 
-The picture is the final database of run F6, the second full pass (flow
-6745553, RTL 8147280); the gaps in the macro stacks of L1 and L4 are new in it.
+The picture is the final database of run F7 (flow 04b75ad, RTL 8147280):
+the second full pass after the repair stage on the routed database.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the review of the plan is
@@ -24,82 +24,96 @@ of the block is the integration datasheet
 
 ## Status
 
-The design is **not signed off**. The first full pass (flow ccc8766, RTL 13e4307) was taken to a GDS and
-through the whole sign-off run W1, which ended `SIGNOFF FAIL` with slack,
-electrical, IR drop and routing missed
-([runs/signoff_w1.txt](runs/signoff_w1.txt),
-[runs/route_full.rst](runs/route_full.rst)). The second pass carries a fix
-for each of those classes at its cause and a rebuilt clock tree
-([runs/closure.rst](runs/closure.rst)). It has been routed with no
-violation (D4) and streamed to GDS (F6, flow 6745553, RTL 8147280), but
-neither the whole sign-off run nor the project's own checks have been run
-on it yet. The sign-off rows of the table are therefore those of W1 on the
-first pass, and the rows of the second pass name G7, D4 or F6. The runs are listed in [runs/runs.rst](runs/runs.rst).
+The design is **not signed off**. The whole sign-off run W3 on the final
+database of the second pass (run F7, flow 04b75ad, RTL 8147280) ended
+`SIGNOFF FAIL` ([runs/signoff_w3.txt](runs/signoff_w3.txt)). Setup at
+SS is open at -16.2 ps on 9 endpoints, and routing and DRC fail on violations that the repair stage's route of
+its changed nets left against neighbouring wires. Every other check of
+sign-off passes, hold, electrical and static IR drop among them. The
+project's own clock check fails on four L3 macros and one port group.
+The second pass, its first whole sign-off run W2 and the repair stage are
+recorded in [runs/closure.rst](runs/closure.rst), and every run is listed
+in [runs/runs.rst](runs/runs.rst). The figures below are those of W3 and of
+the project's own checks on F7 with W3's parasitics, unless a row names
+another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Input pixel interval within a line | at most 12 cycles | 9 (CH = 3) | bench `+test=workload` (8f52609) |
-| Quad latency, padding counted at slot start | at most 72 cycles | 50 (CH = 4: 56) | bench `+test=workload` (8f52609) |
-| Interior quad latency | reported | 50 | bench `+test=workload` (8f52609) |
-| Decoder bus latency | exactly 2 cycles | 2 in every run on the RTL and on the synthesized and routed netlists | W1 (gatesim) |
-| Macro area | 21,067 um2 | 21,067 um2 (twenty macros) | synthesis |
-| Cells at CH = 3 | about 50,000 | 66,040 after synthesis (S3), 82,175 after the tree (C7, taps and fill left out) | S3, C7 |
-| Setup at SS, 943 ps | no negative slack | W1, extracted: -15.5 ps on the pclk-to-clk register read, +14.4 ps within clk. G7, own estimates: -53.5 ps on the PReLU stage of L1 | W1, G7 |
-| Hold at FF and SS | no negative slack | W1, extracted: +0.5 ps at FF, -0.7 ps at SS on one scan input. G7, own estimates: +10.0 ps | W1, G7 |
-| Slew | 0.32 ns | W1: 6 pins over at SS (worst 0.367 ns) | W1 |
-| Port registers against the mean clock arrival | within 30 ps at every corner | G7: every port group within 24.3 ps at SS and FF | G7, scripts/check_clocks.tcl |
-| SRAM clocks ahead of the registers | 10 to 40 ps | G7: +18.6 to +45.8 ps at SS, +12.0 to +26.9 ps at FF, four macros over 40 ps at SS | G7, scripts/check_clocks.tcl |
-| SLVT share | at most 28% | 10.3% of cells | F5, scripts/check_floorplan.tcl |
-| Static IR drop | at most 3% per rail | W1: VDD 3.22%, VSS 2.56%. Own analysis of the second pass's grid on F5: VDD 1.63% | W1, runs/closure.rst section 4 |
-| Power at TT on the workload | reported | 69.5 mW, of which macros 39.3 mW (33.6 mW of it the specification's per-macro figures, which sign-off adds as stated) | W1 |
-| Outline | strip about 3:1 at 50% | core 445.39 x 146.88 um, die 449.71 x 151.20 um, utilization 48.2% placed | P6 |
-| Scan chains | eight on clk within 5%, one on pclk, all flushed | F5: 1,210 to 1,211 flops (0.08%) and 84, flush of 47,016 bits passes on the routed netlist | F5, scripts/run_scan_flush.sh |
+| Input pixel interval within a line | at most 12 cycles | 9 (CH = 3) | W3 (bench) |
+| Quad latency, padding counted at slot start | at most 72 cycles | 50 (CH = 4: 56) | W3 (bench) |
+| Interior quad latency | reported | 50 | W3 (bench) |
+| Decoder bus latency | exactly 2 cycles | 2 in every run on the RTL and on the synthesized and routed netlists | W3 (bench, gatesim) |
+| Macro area | 21,067 um2 | 21,067 um2 (twenty macros) | W3 (goals) |
+| Cells at CH = 3 | about 50,000 | 66,020 after synthesis, 83,075 in the final database (taps and fill left out) | W3, F7 |
+| Setup at SS, 943 ps | no negative slack | -16.2 ps on 9 endpoints (PReLU stages of L1 and L4, register read into `u_coef.rdata`); +178.6 ps at TT, +247.7 ps at FF | W3 |
+| Hold at FF and SS | no negative slack | +0.2 ps at FF, +6.3 ps at SS | W3 |
+| Slew and capacitance | Liberty's limits (0.32 ns slew) | no pin over at any corner; worst slew 0.287 ns at SS, worst load 11.5 fF against 23.0 fF | W3 |
+| Port registers against the mean clock arrival | within 30 ps at every corner | every group within 30 ps but the east stream (-37.9 ps at SS on `u_axis_out.fifo_free[2]`); decoder stations -26.1 and -24.0 ps | F7, scripts/check_clocks.tcl |
+| SRAM clocks ahead of the registers | 10 to 40 ps | sixteen macros +20.2 to +39.9 ps at SS and +12.9 to +26.7 ps at FF; the four of L3 banks 2 and 3 +51.3 to +54.3 ps at SS | F7, scripts/check_clocks.tcl |
+| SLVT share | at most 28% | 11.4% of 83,075 cells | F7, scripts/check_floorplan.tcl |
+| Static IR drop | at most 3% per rail | VDD 1.19%, VSS 1.67% | W3 |
+| Power at TT on the workload | reported | 73.0 mW, of which macros 39.3 mW (the specification's per-macro figures included, which sign-off adds as stated) and clock network 10.3 mW | W3 |
+| Outline | strip about 3:1 at 50% | core 445.39 x 146.88 um, die 449.71 x 151.20 um | W3 (goals) |
+| Scan chains | eight on clk within 5%, one on pclk, all flushed | chains of 1,215 to 1,216 flops (0.08%) and 84; flush of 47,198 bits passes on the routed netlist | F7, scripts/run_scan_flush.sh |
 | Global route | no overflow | no overflow, 16.0% of tracks | G7 |
-| Detailed route | no violation | D4: none after 7 iterations (D2 of the first pass: 4 M4 spacing violations at stacked-macro pins) | D4 |
-| DRC, LVS | clean | pass on the first pass (DRC on 144 of 720 windows, as the command samples them) | W1 |
+| Detailed route | no violation | none (D4); the repair stage's route of 182 nets ends with none by the router's count (E3), and sign-off's routing check finds 70 at those nets (W3) | D4, E3, W3 |
+| DRC, LVS | clean | LVS passes; DRC fails on 28 spacing markers (M2.S.6, M3.S.6, M4.S.2) in the sampled windows, and sign-off's routing check on 70 violations, all at wires of the repair stage's route | W3 |
 
 ## Closed and open
 
 Closed at this commit:
 
 * Specification, interface and review table; RTL of all nineteen units at
-  CH = 3, frozen, with the crossing's held request now taken into `clk`
+  CH = 3, frozen, with the crossing's held request taken into `clk`
   registers before the access (the change after freeze that W1 allowed).
 * Reference model, top-level testbench (twelve runs) and its case files.
-  Signoff's function checks pass on the RTL of this commit (CI run on a
-  clean clone of 8f52609): lock, design, bench, coverage (100% of lines,
-  99.4% of branches) and mutants (one survivor, below).
+  Signoff's function checks pass in W3: bench, coverage, mutants (one
+  survivor, below), equivalence, crossings and gate-level simulation.
 * The flow from RTL to GDS with the project's own scan insertion, a clock
   tree whose gates are split by their sinks and balanced by the flow,
-  repair after the tree and after global routing, detailed routing, fill
-  and the GDS stream, and the hand-off views (`make views`, checked by
-  `make check-views`; built on F5 only).
+  repair after the tree and after global routing, detailed routing, the
+  repair stage on the routed database (sizing, launch skew, clock
+  windows, the VSS feed rows of the mesh and a scratch route of the
+  changed nets), fill and the GDS stream, and the hand-off views
+  (`make views`, checked by `make check-views`).
+* LVS, the electrical checks, hold at every corner and mode, and static
+  IR drop pass at sign-off on F7 (W3), and so do the function checks,
+  equivalence, crossings, placement, the grid and the goals.
 * The project's own checks, each seen to fail once on a bad input: layout
   and floorplan (including the gap between stacked macros), four-state
   reset simulation, scan flush of all nine chains, clock arrivals, the
   table of long buses, the view check, and the mutant proof.
 * The bus plan, integration datasheet, macro power estimate and pin table
-  in doc/, with figures from F5 and W1.
+  in doc/, with figures from F7 and W3.
 
 Open (see signoff/pending):
 
-* No whole sign-off run and no own check on the routed second pass (F6)
-  yet.
-* Slack: G7 ends at -53.5 ps on the PReLU stage of L1, L2 and L4 on the
-  flow's own estimates; in the first pass the same kind of path read
-  -31.8 ps there and +14.4 ps on sign-off's extraction. The routed-database
-  repair (`flow/eco.tcl`) repairs in place but does not yet route its
-  changes, and it is not part of `make signoff`.
-* Electrical, IR drop and routing: fixed in the second pass at their
-  causes and not yet measured by sign-off.
-* The own clock check fails on G7 for the macro pairs of L3 banks 1 and
-  3 (+40.7 to +45.8 ps ahead at SS, against 40). The size trim of the tree
-  stage reads its arrivals without estimating the swapped cells' nets
-  again (runs/closure.rst section 9).
+* Slack: setup at SS -16.2 ps on 9 endpoints in W3. The PReLU stages of L1
+  and L4 launch from registers behind balance delay cells of the tree; the
+  register read into `u_coef.rdata` spends 890 ps in its decode and read
+  multiplexer. The repair stage's launch skew moved one register of each
+  PReLU stage and cleared neither class. A trial that runs it three times
+  (E4) reached -11.7 ps and broke hold at FF (-5.2 ps), so it is not in
+  the flow.
+* Routing and DRC: the repair stage routes its changed nets in a scratch
+  session that holds the neighbouring wires as special wiring. Its router
+  counted no violation, yet W3 found 70 routing violations (corner
+  spacing, end-of-line) and 28 DRC markers, each between a rerouted net
+  and a held neighbour. That the router skips those rules against special
+  wiring is inferred from where they lie and was not analysed further.
+* The own clock check fails on F7: the four macros of L3 banks 2 and 3
+  lead by 51.3 to 54.3 ps at SS (any delay cell that brings them inside
+  40 ps costs their read paths their setup margin), and the two early
+  registers of the east stream group were missed by the repair stage's
+  window step, which looked their bracketed names up unescaped.
+* The grid stage still builds a VDD strap of M8 over each VSS feed row;
+  the repair stage moves them (runs/closure.rst section 11).
+* `make signoff` has not been run from a clean checkout of this commit:
+  the flow takes over seven hours, more than a session.
 * Release 1.0 has not been made, since the block is not signed off.
 * The locked limits plan 100,000 cells, twice the 50,000 of the
   requirements, so signoff's size bar lies at 150,000 synthesized cells.
-  At the requirements' figure it would lie at 75,000, which the 66,040
+  At the requirements' figure it would lie at 75,000, which the 66,020
   cells of the synthesized design also meet.
 
 Of the three mutants that survived before, two are now caught by the bench
@@ -131,7 +145,8 @@ mutants) beside it, `signoff run --early` on the placed database, the
 floorplan and scan check, and the proof of mutant 101, and closes with a
 passed/failed count. `.ci/run` calls it. On a clean clone of 8f52609 (before
 the proof was added) it passed in 35 minutes on 7 cores with the flow on 4
-threads, 30 of them in the flow.
+threads, 30 of them in the flow. The CI run of the landing of ec6a819 (with
+the proof) passed in 30 minutes.
 
 The whole build and sign-off is one command:
 
@@ -140,18 +155,19 @@ make signoff NUM_THREADS=8
 ```
 
 It runs the flow to GDS (synthesis, floorplan, power grid, placement with
-scan, clock tree, global and detailed routing, fill, GDS), then
-`scripts/signoff.sh`: the whole `signoff run` and the project's own checks
-(floorplan and layout check, clock arrivals, four-state reset simulation,
-scan flush of every chain on the final netlist, table of long buses) and
-the hand-off views (`make views`) with their check. Each stage saves a
-database in build/flow and reruns only when the content of its inputs
-changes. In the second pass synthesis took 5 minutes, placement 20, the
-tree stage 21 and the global route 44 on 8 threads. The detailed route of
-the first pass took 2 h 42 min on 12 threads (36.8 GB), and that of the
-second pass 4 h 7 min (36.8 GB), followed by 2.5 minutes for fill and
-GDS. The whole sign-off run of the first pass took 67 minutes
-on 8 cores (14.5 GB).
+scan, clock tree, global and detailed routing, the repair stage on the
+routed database, fill, GDS), then `scripts/signoff.sh`: the whole
+`signoff run` and the project's own checks (floorplan and layout check,
+clock arrivals, four-state reset simulation, scan flush of every chain on
+the final netlist, table of long buses) and the hand-off views
+(`make views`) with their check. Each stage saves a database in build/flow
+and reruns only when the content of its inputs changes. In the second pass
+synthesis took 5 minutes, placement 20, the tree stage 21 and the global
+route 44 on 8 threads, and the detailed route 4 h 7 min on 12 threads
+(36.8 GB). The repair stage took 62 minutes on 8 threads (run E3: sign-off's extraction,
+repair, two scratch routes of 18 and 14 minutes with a peak of 13.8 GB, and the
+extraction and timing of the result), and fill and GDS 2.5 minutes. The
+whole sign-off run W3 took 57 minutes (11.4 GB) on 10 cores.
 
 ## Layout of the repository
 
