@@ -117,19 +117,26 @@ $(BUILD)/6_2_drt.odb: $(BUILD)/6_1_grt.odb $(BUILD)/6_2_drt.stamp
 	$(call run,env NUM_THREADS=$(DRT_THREADS) openroad -exit -no_init -threads $(DRT_THREADS) flow/drt.tcl,6_2_drt)
 
 # The repair on the routed database reads sign-off's parasitics and runs in
-# sessions of its own (flow/eco.tcl says why): repair, scratch route of the
-# changed nets, repeated up to twice when a violation lies against a wire
-# that the scratch route held, and the database with its report.
+# sessions of its own (flow/eco.tcl says why): repair; scratch route of the
+# changed nets and the router's check of the spliced block, repeated up to
+# four times with the nets of any violation; the database with its report.
 $(BUILD)/6_3_eco.stamp: FORCE
 	$(call stamp,$(ECO_HASH))
 
+eco_attempt = sh -c 'if [ -e $(BUILD)/eco_retry ]; then \
+	    env ECO_STEP=route ECO_ATTEMPT=$(1) $(OPENROAD) flow/eco.tcl && \
+	    env ECO_STEP=check ECO_ATTEMPT=$(1) $(OPENROAD) flow/eco.tcl; \
+	    else echo "eco: attempt $(1) not needed"; fi'
+
 $(BUILD)/6_3_eco.odb: $(BUILD)/6_2_drt.odb $(BUILD)/6_3_eco.stamp
-	@rm -f $(BUILD)/eco_retry $(BUILD)/eco_nets_added.txt
+	@rm -f $(BUILD)/eco_retry $(BUILD)/eco_nets_added.txt $(BUILD)/eco_routed.def
 	$(call run,env ECO_STEP=repair $(OPENROAD) flow/eco.tcl,6_3_eco_repair)
 	$(call run,env ECO_STEP=route ECO_ATTEMPT=1 $(OPENROAD) flow/eco.tcl,6_3_eco_route1)
-	@if [ -e $(BUILD)/eco_retry ]; then echo "eco: route again with the nets in $(BUILD)/eco_retry"; fi
-	$(call run,sh -c 'if [ -e $(BUILD)/eco_retry ]; then env ECO_STEP=route ECO_ATTEMPT=2 $(OPENROAD) flow/eco.tcl; fi',6_3_eco_route2)
-	$(call run,sh -c 'if [ -e $(BUILD)/eco_retry ]; then env ECO_STEP=route ECO_ATTEMPT=3 $(OPENROAD) flow/eco.tcl; fi',6_3_eco_route3)
+	$(call run,env ECO_STEP=check ECO_ATTEMPT=1 $(OPENROAD) flow/eco.tcl,6_3_eco_check1)
+	$(call run,$(call eco_attempt,2),6_3_eco_attempt2)
+	$(call run,$(call eco_attempt,3),6_3_eco_attempt3)
+	$(call run,$(call eco_attempt,4),6_3_eco_attempt4)
+	$(call run,$(call eco_attempt,5),6_3_eco_attempt5)
 	$(call run,env ECO_STEP=finish $(OPENROAD) flow/eco.tcl,6_3_eco_finish)
 
 $(BUILD)/6_final.stamp: FORCE

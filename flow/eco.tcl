@@ -42,7 +42,13 @@ proc slack_figures {side corner} {
         return [list [get_property $worst slack] [plain_name [get_full_name [get_property $worst endpoint]]] \
                     [llength $ends]]
     }
-    set worst [lindex [find_timing_paths -path_delay $side -scenes $corner] 0]
+    # One path a group comes back, in no order of slack
+    set worst ""
+    foreach path [find_timing_paths -path_delay $side -scenes $corner] {
+        if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+            set worst $path
+        }
+    }
     if {$worst eq ""} {
         error "eco: no $side path at $corner"
     }
@@ -249,7 +255,15 @@ proc in_bins {name box bin} {
 }
 
 # The shapes of a net's wire that lie in the window become special wiring,
-# and the wire goes. Returns the number of shapes kept.
+# and the wire goes. Returns the number of shapes kept. The router reads a
+# special wire without a shape type as a path whose ends run on by half
+# its width, and a held wire then reached 9 nm (M2) to 12 nm (M4) past its
+# real end in its eyes: a new wire's corner beyond that end looked like a
+# run alongside it, and an end-of-line keep-out lay off by as much. Of the
+# 70 violations of whole run W3, the one looked up in full (corner spacing
+# on M2, 18.7 nm between corners where 20 are needed) was of that kind.
+# The held wires are therefore given a shape type, which the router reads
+# with square ends, as drawn.
 proc hold_net {name net bin} {
     upvar $name bins
     set wire [$net getWire]
@@ -271,10 +285,10 @@ proc hold_net {name net bin} {
                 if {$via eq "NULL"} {
                     set via [$shape getVia]
                 }
-                odb::dbSBox_create $special $via {*}[$shape getViaXY] NONE
+                odb::dbSBox_create $special $via {*}[$shape getViaXY] COREWIRE
             } else {
                 odb::dbSBox_create $special [$shape getTechLayer] \
-                    [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+                    [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] COREWIRE
             }
             incr kept
         }
@@ -299,23 +313,36 @@ proc read_layout {path} {
     read_def $path
 }
 
-# The scratch session reads the repaired block from DEF and keeps the
-# changed nets and what lies within 1 um of their guides and pins, on a
-# grid of 1 um bins. The wires of other nets keep their shapes in that
-# window as special wiring, which the router leaves alone, and it
-# therefore needs no access point on their pins (the trap of DRT-1231 on
-# untouched nets). Every other net and cell is taken out. A window of 3 um
-# on 2 um bins held 29,000 nets and took the stage past 11.5 GB.
+# The scratch session reads the block from DEF and keeps the nets to be
+# routed and what lies within 1 um of their guides and pins, on a grid of
+# 1 um bins. The wires of other nets keep their shapes in that window as
+# special wiring, which the router leaves alone, and it therefore needs no
+# access point on their pins (the trap of DRT-1231 on untouched nets).
+# Every other net and cell is taken out. A window of 3 um on 2 um bins
+# held 29,000 nets and took the stage past 11.5 GB. (Trial E7 held the
+# neighbours as ordinary nets with their pins taken off, for the router's
+# incremental mode to leave alone; its first iteration did a tenth of its
+# work in 3 minutes and no more in the next 9, at 16 GB, and it was
+# stopped.)
 proc route_scratch {} {
     global build reports
-    read_layout $build/eco_full.def
+    set attempt $::env(ECO_ATTEMPT)
+    if {$attempt == 1} {
+        read_layout $build/eco_full.def
+        set names [eco_nets]
+    } else {
+        read_layout $build/eco_routed.def
+        set stream [open $build/eco_retry]
+        set names [lsort -unique [read $stream]]
+        close $stream
+    }
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set bin $dbu
     set halo $dbu
 
     set changed {}
-    foreach name [eco_nets] {
+    foreach name $names {
         set net [$block findNet $name]
         if {$net eq "NULL"} {
             error "eco: changed net $name is not in the DEF"
@@ -326,6 +353,9 @@ proc route_scratch {} {
         dict set changed $name $net
         grt::add_net_to_route $net
     }
+    set stream [open $build/eco_attempt_nets.txt w]
+    puts $stream [dict keys $changed]
+    close $stream
 
     # The global router gives guides to the changed nets alone
     set_routing_layers -signal M2-M7 -clock M4-M7
@@ -362,20 +392,22 @@ proc route_scratch {} {
         incr removed
     }
 
-    set stream [open $reports/eco_scratch.txt w]
-    puts $stream [format "%-34s %8d" "changed nets" [dict size $changed]]
-    puts $stream [format "%-34s %8d" "nets held in part as special wiring" $held]
-    puts $stream [format "%-34s %8d" "nets taken out" $dropped]
-    puts $stream [format "%-34s %8d" "cells kept" [llength [$block getInsts]]]
-    puts $stream [format "%-34s %8d" "cells taken out" $removed]
+    set stream [open $reports/eco_scratch.txt [expr {$attempt == 1 ? "w" : "a"}]]
+    puts $stream "attempt $attempt"
+    puts $stream [format "  %-32s %8d" "changed nets" [dict size $changed]]
+    puts $stream [format "  %-32s %8d" "nets held in part as special wiring" $held]
+    puts $stream [format "  %-32s %8d" "nets taken out" $dropped]
+    puts $stream [format "  %-32s %8d" "cells kept" [llength [$block getInsts]]]
+    puts $stream [format "  %-32s %8d" "cells taken out" $removed]
     close $stream
 
     detailed_route -output_drc $reports/eco_violations.rpt -droute_end_iter 12 -verbose 1
+    file copy -force $reports/eco_violations.rpt $reports/eco_violations_$attempt.rpt
     write_def $build/eco_scratch.def
 
     # A violation against a held wire cannot be mended in this session,
-    # because that wire is fixed here. Such nets join the changed ones,
-    # and the step is run again.
+    # because that wire is fixed here. Such nets are routed again in the
+    # next attempt, together with what the check of the spliced block finds.
     set stream [open $reports/eco_violations.rpt]
     set held {}
     foreach line [split [read $stream] \n] {
@@ -388,16 +420,9 @@ proc route_scratch {} {
         }
     }
     close $stream
-    if {[llength $held]} {
-        set stream [open $build/eco_nets_added.txt a]
-        puts $stream $held
-        close $stream
-        set stream [open $build/eco_retry w]
-        puts $stream $held
-        close $stream
-    } else {
-        file delete $build/eco_retry
-    }
+    set stream [open $build/eco_held_violations.txt w]
+    puts $stream $held
+    close $stream
 }
 
 # The changed nets, with those that a scratch route added
@@ -434,16 +459,20 @@ proc def_nets {path} {
     return $entries
 }
 
-# Puts the scratch route's wires into the repaired block's DEF, builds the
-# stage's database from it and reports at sign-off's parasitics of it
-proc finish_stage {} {
-    global build reports threads figures added resized moved removed rerouted
-    source $build/eco_state.tcl
-    set rerouted [eco_nets]
-
+# Puts the wires of an attempt's scratch route into the block's DEF: the
+# repaired block's for the first attempt, the last spliced one after it.
+# A net keeps its entry up to its own wiring, which the scratch route's
+# wiring replaces.
+proc splice_routes {} {
+    global build
+    set attempt $::env(ECO_ATTEMPT)
+    set source [expr {$attempt == 1 ? "$build/eco_full.def" : "$build/eco_routed.def"}]
+    set stream [open $build/eco_attempt_nets.txt]
+    set nets [read $stream]
+    close $stream
     set routed [def_nets $build/eco_scratch.def]
-    set input [open $build/eco_full.def]
-    set output [open $build/eco_routed.def w]
+    set input [open $source]
+    set output [open $build/eco_routed.new w]
     set inside 0
     set entry {}
     set copied 0
@@ -460,13 +489,12 @@ proc finish_stage {} {
         lappend entry $line
         if {![regexp {;\s*$} $line]} continue
         regexp {^\s*- (\S+)} [lindex $entry 0] -> name
-        if {$name in $rerouted} {
+        if {$name in $nets} {
             incr copied
             set first [lsearch [dict get $routed $name] {*+ ROUTED*}]
             if {$first < 0} {
                 error "eco: $name was not routed in the scratch session"
             }
-            # A net that a scratch route added keeps its old wiring here
             set own [lsearch $entry {*+ ROUTED*}]
             if {$own > 0} {
                 set entry [lrange $entry 0 [expr {$own - 1}]]
@@ -482,8 +510,145 @@ proc finish_stage {} {
     }
     close $input
     close $output
-    if {$copied != [llength $rerouted]} {
-        error "eco: $copied of [llength $rerouted] changed nets found in DEF"
+    if {$copied != [llength $nets]} {
+        error "eco: $copied of [llength $nets] routed nets found in $source"
+    }
+    file rename -force $build/eco_routed.new $build/eco_routed.def
+}
+
+# The router's checker reads the spliced block, in tiles of 40 um around
+# the wires of the attempt's nets, and every signal net of a violation
+# between two nets is routed again in the next attempt. A tile that the
+# checker cannot read stops the stage.
+proc check_routes {} {
+    global build reports
+    set attempt $::env(ECO_ATTEMPT)
+    read_layout $build/eco_routed.def
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set tile [expr {40 * $dbu}]
+    set margin $dbu
+    set stream [open $build/eco_attempt_nets.txt]
+    set nets [read $stream]
+    close $stream
+
+    array set tiles {}
+    foreach name $nets {
+        set net [$block findNet $name]
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            error "eco: $name has no wire after the splice"
+        }
+        set paths [odb::new_dbWirePathItr]
+        set path [odb::new_dbWirePath]
+        set path_shape [odb::new_dbWirePathShape]
+        $paths begin $wire
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $path_shape]} {
+                set shape [odb::dbWirePathShape_shape_get $path_shape]
+                mark_bins tiles $shape $margin $tile
+            }
+        }
+    }
+
+    # Only a violation that touches a net of the stage counts. The checker
+    # also finds corner spacing and end-of-line markers between untouched
+    # nets in these tiles (71 in the first attempt of run E8), where
+    # sign-off's routing check passed the detailed route (W2); they are
+    # counted and left alone.
+    set routed_nets {}
+    foreach name [concat [eco_nets] $nets] {
+        dict set routed_nets [plain_name $name] 1
+    }
+    set others 0
+    set offenders {}
+    set markers 0
+    set kinds {}
+    set index 0
+    foreach key [lsort [array names tiles]] {
+        lassign [split $key ,] x y
+        set box [list [expr {$x * $tile - $margin}] [expr {$y * $tile - $margin}] \
+                     [expr {($x + 1) * $tile + $margin}] [expr {($y + 1) * $tile + $margin}]]
+        set report $reports/eco_check_${attempt}_[incr index].rpt
+        drt::check_drc -box $box -output_file $report -marker_name eco_check_$index
+        if {![file exists $report]} {
+            error "eco: the router's check wrote no report for tile $key"
+        }
+        set stream [open $report]
+        set sources {}
+        foreach line [split [read $stream] \n] {
+            if {[regexp {^violation type: (.*)$} $line -> kind]} {
+                set sources {}
+            } elseif {[regexp {^\s*srcs:(.*)$} $line -> text]} {
+                set sources [lsort -unique [lmap source $text {
+                    expr {[regexp {^net:(\S+)$} $source -> name] ? $name : [continue]}
+                }]]
+            } elseif {[regexp {^\s*bbox = .* on Layer (\S+)} $line -> layer]} {
+                set signals [lmap name $sources { expr {$name in {VDD VSS} ? [continue] : $name} }]
+                if {[llength $sources] < 2 || [llength $signals] == 0} continue
+                set ours 0
+                foreach name $sources {
+                    if {[dict exists $routed_nets $name]} {
+                        set ours 1
+                    }
+                }
+                if {!$ours} {
+                    incr others
+                    continue
+                }
+                incr markers
+                dict incr kinds "$kind/$layer"
+                lappend offenders {*}$signals
+            }
+        }
+        close $stream
+    }
+
+    set stream [open $build/eco_held_violations.txt]
+    lappend offenders {*}[read $stream]
+    close $stream
+    # The checker prints names without the escapes that the database keeps
+    set offenders [lsort -unique [lmap name [lsort -unique $offenders] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+        }
+        if {$net eq "NULL"} {
+            error "eco: the checker names a net $name that the block does not have"
+        }
+        $net getName
+    }]]
+
+    set stream [open $reports/eco_checks.txt [expr {$attempt == 1 ? "w" : "a"}]]
+    puts $stream [format "attempt %d: %d nets routed, %d tiles checked, %d markers at the stage's nets (%d between other nets), %d nets to route again" \
+                      $attempt [llength $nets] [array size tiles] $markers $others [llength $offenders]]
+    dict for {kind count} $kinds {
+        puts $stream [format "  %-40s %5d" $kind $count]
+    }
+    close $stream
+
+    if {[llength $offenders]} {
+        set stream [open $build/eco_nets_added.txt a]
+        puts $stream $offenders
+        close $stream
+        set stream [open $build/eco_retry w]
+        puts $stream $offenders
+        close $stream
+    } else {
+        file delete $build/eco_retry
+    }
+}
+
+# Builds the stage's database from the spliced DEF and reports at
+# sign-off's parasitics of it
+proc finish_stage {} {
+    global build reports threads figures added resized moved removed rerouted
+    source $build/eco_state.tcl
+    set rerouted [eco_nets]
+    if {[file exists $build/eco_retry]} {
+        set stream [open $build/eco_retry]
+        puts "eco: violations remain after the last attempt on [read $stream]"
+        close $stream
     }
     read_libraries
     read_layout $build/eco_routed.def
@@ -494,6 +659,9 @@ proc finish_stage {} {
 
     set stream [open $reports/eco_violations.rpt]
     set violations [regexp -all {violation type} [read $stream]]
+    close $stream
+    set stream [open $reports/eco_checks.txt]
+    set checks [read $stream]
     close $stream
 
     signoff_parasitics $build/6_3_eco.odb $build/eco_parasitics_out 2
@@ -519,13 +687,22 @@ proc finish_stage {} {
     puts $stream [format "Cells moved, not resized %18d" $moved]
     puts $stream [format "Cells removed %29d" $removed]
     puts $stream [format "Nets rerouted %29d" [llength $rerouted]]
-    puts $stream [format "Router violations %25d" $violations]
+    puts $stream [format "Scratch router violations, last %11d" $violations]
     puts $stream ""
     puts $stream "Registers moved ahead of a clock delay cell (gain and slacks in ps)"
     puts $stream [format "  %-44s %-34s %6s %8s %8s" register "from net" gain "path" "inputs"]
     dict for {name move} $skew_moves {
         lassign $move leaf trunk gain before inputs
         puts $stream [format "  %-44s %-34s %6.1f %+8.1f %+8.1f" [plain_name $name] $leaf $gain $before $inputs]
+    }
+    puts $stream ""
+    puts $stream "Registers given a delay cell in front of their clock pins (setup slacks in ps at SS)"
+    puts $stream [format "  %-70s %-24s %8s %8s %8s" registers cells ending after outputs]
+    dict for {names move} $capture_moves {
+        lassign $move master count before after outputs
+        puts $stream [format "  %-70s %-24s %+8.1f %8s %8s" $names \
+                          [expr {$count ? "$count x $master" : "none fits"}] $before \
+                          [expr {$count ? [format %+.1f $after] : "-"}] [expr {$count ? [format %+.1f $outputs] : "-"}]]
     }
     puts $stream ""
     puts $stream "Clock pins given a delay cell, offsets from the registers' mean in ps (SS, FF)"
@@ -545,6 +722,9 @@ proc finish_stage {} {
     set scratch [open $reports/eco_scratch.txt]
     puts -nonewline $stream [read $scratch]
     close $scratch
+    puts $stream ""
+    puts $stream "Router's check of the spliced block"
+    puts -nonewline $stream $checks
     puts $stream ""
     puts $stream "Slack in ps at SS and FF (failing endpoints), slew in ps against Liberty's limit (pins over)."
     puts $stream "routed: sign-off's SPEF of the detailed route. repaired: the same, with the changed nets"
@@ -581,16 +761,23 @@ proc finish_stage {} {
 # Steps
 # ==========================================================================
 
-# The stage runs in three sessions, because the scratch route and the
+# The stage runs in sessions of its own, because the scratch route and the
 # timer together passed 11.5 GB. The repair step writes the repaired block
-# as DEF, the route step routes its changed nets in the scratch session,
-# and the finish step builds the database and the report.
+# as DEF. The route step routes the changed nets in the scratch session,
+# and the check step splices its wires into the block's DEF and runs the
+# router's checker on it; the Makefile repeats the pair with the nets of
+# any violation, four times at most. The finish step builds the database
+# and the report.
 set step $::env(ECO_STEP)
 if {$step eq "route"} {
     if {$::env(ECO_ATTEMPT) == 1} {
-        file delete $build/eco_nets_added.txt
+        file delete $build/eco_nets_added.txt $build/eco_routed.def
     }
     route_scratch
+    exit
+} elseif {$step eq "check"} {
+    splice_routes
+    check_routes
     exit
 } elseif {$step eq "finish"} {
     finish_stage
@@ -743,48 +930,55 @@ proc input_setup_slack {cell} {
 
 set skew_moves {}
 set skew_nets {}
-# The path objects die with the first change, so their figures are read first
-set failing {}
-foreach path [find_timing_paths -path_delay max -scenes ss -slack_max 0 \
-                  -group_path_count 1000 -endpoint_path_count 1] {
-    lappend failing [list [get_property $path startpoint] [get_property $path slack]]
-}
-foreach start_slack $failing {
-    lassign $start_slack start before
-    set iterm [sta::sta_to_db_pin $start]
-    if {$iterm eq "NULL" || $iterm eq ""} continue
-    set cell [get_cells -of_objects $start]
-    set inst [$iterm getInst]
-    set clock_pin [$inst findITerm CLK]
-    set name [get_full_name $cell]
-    if {$clock_pin eq "NULL" || [dict exists $skew_moves $name]} continue
-    set leaf [$clock_pin getNet]
-    if {[llength [$leaf getITerms]] < 3} continue
-    set arrival [clock_arrival_ps $name/CLK ss]
-    set inputs [input_setup_slack $cell]
-    set net $leaf
-    for {set hop 0} {$hop < 4} {incr hop} {
-        set driver [net_driver $net]
-        if {$driver eq "" || [[$driver getInst] findITerm A] eq "NULL"} break
-        set buffer [$driver getInst]
-        set net [[$buffer findITerm A] getNet]
-        if {![string match clkdelay_* [$buffer getName]]} continue
-        set gain [expr {$arrival - [clock_arrival_ps [$buffer getName]/A ss]}]
-        if {$inputs - $gain < 10.0} break
-        if {$before + $gain < 5.0} continue
-        # The tree's nets are marked against repair, and odb refuses to
-        # rewire a marked net
-        $leaf setDoNotTouch 0
-        $net setDoNotTouch 0
-        $clock_pin disconnect
-        $clock_pin connect $net
-        $leaf setDoNotTouch 1
-        $net setDoNotTouch 1
-        dict set skew_moves $name [list [$leaf getName] [$net getName] $gain $before $inputs]
-        dict set skew_nets [$leaf getName] 1
-        dict set skew_nets [$net getName] 1
-        break
+# A move can bring up the next path into the same endpoint, so the search
+# runs again, three times at most. Paths within 5 ps are taken too, since
+# the changed nets are timed on placement estimates here.
+for {set pass 1} {$pass <= 3} {incr pass} {
+    # The path objects die with the first change, so their figures are read first
+    set failing {}
+    foreach path [find_timing_paths -path_delay max -scenes ss -slack_max 5.0 \
+                      -group_path_count 1000 -endpoint_path_count 1] {
+        lappend failing [list [get_property $path startpoint] [get_property $path slack]]
     }
+    set moves [dict size $skew_moves]
+    foreach start_slack $failing {
+        lassign $start_slack start before
+        set iterm [sta::sta_to_db_pin $start]
+        if {$iterm eq "NULL" || $iterm eq ""} continue
+        set cell [get_cells -of_objects $start]
+        set inst [$iterm getInst]
+        set clock_pin [$inst findITerm CLK]
+        set name [get_full_name $cell]
+        if {$clock_pin eq "NULL" || [dict exists $skew_moves $name]} continue
+        set leaf [$clock_pin getNet]
+        if {[llength [$leaf getITerms]] < 3} continue
+        set arrival [clock_arrival_ps $name/CLK ss]
+        set inputs [input_setup_slack $cell]
+        set net $leaf
+        for {set hop 0} {$hop < 4} {incr hop} {
+            set driver [net_driver $net]
+            if {$driver eq "" || [[$driver getInst] findITerm A] eq "NULL"} break
+            set buffer [$driver getInst]
+            set net [[$buffer findITerm A] getNet]
+            if {![string match clkdelay_* [$buffer getName]]} continue
+            set gain [expr {$arrival - [clock_arrival_ps [$buffer getName]/A ss]}]
+            if {$inputs - $gain < 10.0} break
+            if {$before + $gain < 5.0} continue
+            # The tree's nets are marked against repair, and odb refuses to
+            # rewire a marked net
+            $leaf setDoNotTouch 0
+            $net setDoNotTouch 0
+            $clock_pin disconnect
+            $clock_pin connect $net
+            $leaf setDoNotTouch 1
+            $net setDoNotTouch 1
+            dict set skew_moves $name [list [$leaf getName] [$net getName] $gain $before $inputs]
+            dict set skew_nets [$leaf getName] 1
+            dict set skew_nets [$net getName] 1
+            break
+        }
+    }
+    if {[dict size $skew_moves] == $moves} break
 }
 
 # ==========================================================================
@@ -900,8 +1094,8 @@ set inputs [lmap port [all_inputs] {
 set port_groups {}
 foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
                   [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
-    set inst [$block findInst [get_full_name $cell]]
-    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL" || $inst eq "" || [[$inst getMaster] isBlock]} continue
     set iterm [$inst findITerm CLK]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
     if {[[$iterm getNet] getSigType] ne "CLOCK"} continue
@@ -938,8 +1132,189 @@ foreach trial $trials {
     }
 }
 
-repair_timing -hold -hold_margin 5 -max_utilization 80 -skip_buffer_removal
-foreach cell $window_cells {
+# ==========================================================================
+# Capture skew
+# ==========================================================================
+
+# Where a setup miss is left, or less than 5 ps, the registers that end
+# such paths on one leaf net take one or two delay cells in front of their
+# clock pins, so that they capture later. Every delay cell from the
+# shortest up is tried, and the one that leaves the most slack on the
+# group's ending paths stays, when the paths that the group starts keep
+# 10 ps of setup slack and the ending paths gain 3 ps or more. Macros,
+# clock gates and the port registers of the clock windows are left out.
+# The group's hold slack falls by the delay; hold repair follows.
+proc endpoint_slack {pins} {
+    set worst 1e9
+    foreach pin $pins {
+        set slack [get_property [sta::find_pin $pin] slack_max]
+        if {$slack ne "INF" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+proc delay_capture {block iterms pins} {
+    set net [[lindex $iterms 0] getNet]
+    set box [[lindex $iterms 0] getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set insts [lsort -unique [lmap iterm $iterms {$iterm getInst}]]
+    set before [endpoint_slack $pins]
+    set best ""
+    set marked [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    foreach count {1 2} {
+        foreach master {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R} {
+            insert_delay $block $net $iterms $count $master $location
+            set ends [endpoint_slack $pins]
+            set outputs [tcl::mathfunc::min {*}[lmap inst $insts {output_setup_slack $inst}]]
+            set cells {}
+            set chain [[lindex $iterms 0] getNet]
+            while {[$chain getName] ne [$net getName]} {
+                set cell [[net_driver $chain] getInst]
+                lappend cells $cell
+                set chain [[$cell findITerm A] getNet]
+            }
+            foreach iterm $iterms {
+                $iterm disconnect
+                $iterm connect $net
+            }
+            foreach cell $cells {
+                set output [[$cell findITerm Y] getNet]
+                odb::dbInst_destroy $cell
+                odb::dbNet_destroy $output
+            }
+            if {$outputs < 10.0 || $ends < $before + 3.0} continue
+            set score [expr {min($ends, $outputs - 10.0)}]
+            if {$best eq "" || $score > [lindex $best 0]} {
+                set best [list $score $count $master $ends $outputs]
+            }
+        }
+    }
+    if {$best eq ""} {
+        $net setDoNotTouch $marked
+        return ""
+    }
+    lassign $best score count master ends outputs
+    insert_delay $block $net $iterms $count $master $location
+    set cells {}
+    set chain [[lindex $iterms 0] getNet]
+    while {[$chain getName] ne [$net getName]} {
+        set cell [[net_driver $chain] getInst]
+        lappend cells $cell
+        set chain [[$cell findITerm A] getNet]
+    }
+    $net setDoNotTouch $marked
+    return [list $cells $master $count $before [endpoint_slack $pins] $outputs]
+}
+
+set capture_moves {}
+set capture_cells {}
+set capture_groups {}
+set ending {}
+foreach path [find_timing_paths -path_delay max -scenes ss -slack_max 5.0 \
+                  -group_path_count 1000 -endpoint_path_count 1] {
+    lappend ending [get_full_name [get_property $path endpoint]]
+}
+set data_inputs [lmap port [all_inputs] {
+    set name [get_full_name $port]
+    expr {$name in $clock_ports || $name in {rst_n presetn scan_en scan_mode} ? [continue] : $port}
+}]
+set port_cells {}
+foreach cell [concat [get_fanout -from $data_inputs -endpoints_only -only_cells] \
+                  [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+    dict set port_cells [get_full_name $cell] 1
+}
+foreach pin_name $ending {
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "" || $pin eq "NULL" || [catch {sta::sta_to_db_pin $pin} iterm]
+        || $iterm eq "" || $iterm eq "NULL"} continue
+    set inst [$iterm getInst]
+    set cell [get_cells -of_objects $pin]
+    if {[[$inst getMaster] isBlock]
+        || [string match ICG* [[$inst getMaster] getName]]
+        || [dict exists $port_cells [get_full_name $cell]]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"
+        || [[$clock_pin getNet] getSigType] ne "CLOCK"} continue
+    set key [[$clock_pin getNet] getName]
+    if {![dict exists $capture_groups $key] || $clock_pin ni [dict get $capture_groups $key iterms]} {
+        dict lappend capture_groups $key iterms $clock_pin
+    }
+    dict lappend capture_groups $key pins $pin_name
+}
+dict for {key group} $capture_groups {
+    set iterms [dict get $group iterms]
+    set pins [dict get $group pins]
+    set result [delay_capture $block $iterms $pins]
+    set names [join [lmap iterm $iterms {plain_name [[$iterm getInst] getName]}] ", "]
+    if {$result eq ""} {
+        dict set capture_moves $names [list none 0 [endpoint_slack $pins] {} {}]
+        continue
+    }
+    lassign $result cells master count before after outputs
+    dict set capture_moves $names [list $master $count $before $after $outputs]
+    dict set skew_nets $key 1
+    foreach cell $cells {
+        lappend capture_cells $cell
+        dict set skew_nets [[[$cell findITerm Y] getNet] getName] 1
+        $cell setDoNotTouch 1
+    }
+}
+
+# ==========================================================================
+# Hold
+# ==========================================================================
+
+# The sinks of a clock net that the steps above rewired are timed on
+# placement estimates of that net until it is routed. Trial E4 lost 10.2
+# ps of hold at FF between its repair and sign-off's extraction of the
+# rerouted block, on registers of a leaf net that launch skew had thinned
+# (E3, with fewer such nets, lost 5.0 ps). Those sinks therefore get 10 ps
+# more hold uncertainty at their clock pins while hold is repaired; the
+# setup uncertainty stays at the SDC's. If the timer does not read the
+# pin uncertainty, every endpoint gets the extra 10 ps as a hold margin.
+set hold_sinks {}
+foreach name [concat [dict keys $skew_nets] [dict keys $window_nets]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]
+            && [[$iterm getMTerm] getName] eq "CLK"} {
+            set pin [sta::find_pin [plain_name "[[$iterm getInst] getName]/CLK"]]
+            if {$pin ne "" && $pin ne "NULL" && [[$iterm getInst] findITerm D] ne "NULL"} {
+                lappend hold_sinks $pin
+            }
+        }
+    }
+}
+set hold_margin 5
+if {[llength $hold_sinks]} {
+    foreach sink $hold_sinks {
+        set probe [sta::find_pin [regsub {/CLK$} [get_full_name $sink] /D]]
+        set before [get_property $probe slack_min]
+        if {[string is double -strict $before]} break
+    }
+    set_clock_uncertainty -setup 30 $hold_sinks
+    set_clock_uncertainty -hold 18 $hold_sinks
+    set after [get_property $probe slack_min]
+    puts [format "eco: %d clock pins of rewired nets get 10 ps more hold uncertainty; probe %s %.1f -> %.1f ps" \
+              [llength $hold_sinks] [get_full_name $probe] $before $after]
+    if {![string is double -strict $after] || abs($before - $after - 10.0) > 1.0} {
+        puts "eco: the timer did not read the pin uncertainty; hold margin 15 ps on every endpoint"
+        unset_clock_uncertainty -setup $hold_sinks
+        unset_clock_uncertainty -hold $hold_sinks
+        set hold_sinks {}
+        set hold_margin 15
+    }
+}
+repair_timing -hold -hold_margin $hold_margin -max_utilization 80 -skip_buffer_removal
+if {[llength $hold_sinks]} {
+    unset_clock_uncertainty -setup $hold_sinks
+    unset_clock_uncertainty -hold $hold_sinks
+}
+foreach cell [concat $window_cells $capture_cells] {
     $cell setDoNotTouch 0
 }
 
@@ -1033,19 +1408,22 @@ record_figures repaired
 # Routing
 # ==========================================================================
 
-# On the whole block the detailed router takes every routed net into its
-# first iterations. It passed 11.5 GB within a minute of the first one
-# here, with or without the guides of the untouched nets, so the changed
-# nets lose their wires and are routed in a scratch session of the route
-# step. Their wires come back through DEF in the finish step, because
-# odb's wire encoder takes no end extension from Tcl.
+# The changed nets lose their wires and are routed in a scratch session of
+# the route step. On the whole block, the detailed router's first
+# iteration works through every part of it even when few nets lack wires:
+# trial E6, with 52 nets unrouted in the routed block, spent 5 minutes and
+# 18.6 GB on the first tenth of that iteration. The wires come back
+# through DEF in the check step, because odb's wire encoder takes no end
+# extension from Tcl.
 set rerouted {}
 foreach name [lsort [dict keys $changed]] {
     set net [$block findNet $name]
-    if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {$net eq "NULL"} continue
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
+    $net clearGuides
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
     lappend rerouted $name
 }
 global_connect
@@ -1055,7 +1433,7 @@ puts $stream $rerouted
 close $stream
 
 set stream [open $build/eco_state.tcl w]
-foreach name {figures added resized moved removed rerouted skew_moves window_moves} {
+foreach name {figures added resized moved removed rerouted skew_moves capture_moves window_moves} {
     puts $stream [list set $name [set $name]]
 }
 close $stream
