@@ -660,3 +660,202 @@ their check, and the bus table pass. The clock check fails on five items
 at SS) and the east stream group (-37.9 ps). The register insertion at SS
 is 298.8 to 457.9 ps (mean 388.6 ps), and at FF 181.3 to 273.3 ps (mean
 233.7 ps).
+
+14. Repair stage, second version (E5 to E8)
+===========================================
+
+Cause of W3's routing violations
+--------------------------------
+
+The violation of W3 at (224.957, 33.921) um was looked up in full. The
+held net ``_006087_`` has an M2 wire from x = 224.964 um; the rerouted
+``net16213`` has a corner 5 nm to the left of that end and 18 nm below it,
+18.7 nm from the held wire's corner where the corner rule of M2 wants
+20 nm. The scratch session held the wire as special wiring without a
+shape type, and the detailed router reads such a box as a path whose ends
+run on by half its width (the extend style of DEF). It therefore saw the
+held wire start at x = 224.955 um, with the new corner below its edge, at
+the 18 nm of a run alongside, which is legal. End-of-line keep-outs, which
+are measured from the end, were read 9 nm (M2) to 12 nm (M4) off in the
+same way. The stage now gives the held wires a shape type, which the
+router reads with square ends, as drawn.
+
+Trials
+------
+
+* E5 ran the router's checker (``drt::check_drc``, in tiles of 40 um) on
+  E3's spliced block, and a second scratch route of both nets of every
+  marker, with the held wires as in E3. The count of markers between two
+  nets rose from 144 after E3's route to 206 after the second route, 220
+  nets later: each routed net met new held neighbours. (These counts still
+  include markers between two untouched nets, see below.)
+* E6 unrouted 52 nets of the detailed route D4 and let the detailed router
+  route them in the whole block, which it does in its incremental mode
+  when the block holds routed nets. The first tenth of its first iteration
+  took 5 minutes on 8 threads at 18.6 GB, and the trial was stopped.
+* E7 held the neighbours in the scratch session as ordinary nets with
+  their wires, their pins taken off, for the incremental mode to leave
+  alone. Its first session stopped with a segmentation fault in the
+  router's handling of ports, because the ports had been taken off their
+  nets; the second, with the ports removed, did a tenth of its first
+  iteration in 3 minutes and no more in the next 9, at 16 GB, and was
+  stopped. Whether the router would have moved the held wires was not
+  seen.
+
+The stage as committed (flow 1e66a1d)
+-------------------------------------
+
+* Repair. Launch skew now runs up to three times and takes paths within
+  5 ps. Capture skew is new: the registers that end a path with less than
+  5 ps left on one leaf net get one or two BUFx2 delay cells in front of
+  their clock pins, the size that leaves the most slack, when the paths
+  that they start keep 10 ps. Port registers are found by the timer's
+  names, so the east stream registers that E3 missed are now found. Hold is
+  repaired with 10 ps more hold uncertainty on the clock pins of every
+  sink of a clock net that the skew and window steps rewired (107 pins),
+  after E4 lost 10.2 ps of hold on such sinks between repair and
+  extraction; the stage checks that the timer reads the pin uncertainty
+  (probe 36.5 -> 26.5 ps) and falls back to a 15 ps margin on every
+  endpoint if it does not.
+* Route and check. The scratch route holds the neighbours with square
+  ends. The check step splices the routes into the block's DEF and runs
+  the router's checker in 40 um tiles around the routed wires. Every
+  signal net of a marker that touches a net of the stage is routed again
+  in the next attempt, four more attempts at most. The checker also finds
+  markers between two untouched nets in these tiles, which sign-off's
+  routing check did not report on the detailed route (W2 passed); they are
+  counted and left alone.
+
+Run E8
+------
+
+E8 is the stage on D4 with W2's extraction made again by the stage. It was
+started by ``make eco``; the route and check code changed after its repair
+step had run, so the later steps were run by the same commands as the
+Makefile's, with the repair step's result kept, and the stage's stamp was
+then set to the committed file (the repair code did not change). One
+second attempt was started on a check that still counted the untouched
+nets' markers and was stopped; its entry is the first "attempt 2" in the
+scratch report. Times on 8 threads: repair 13.4 minutes, first route 23.3
+minutes at 19.4 GB, checks 3 to 8 minutes at 8.8 GB, attempts 2 to 5 13.1,
+10.7, 7.0 and 3.1 minutes, finish 12.4 minutes, 91 minutes in all.
+
+.. code-block:: text
+
+   attempt 1: 251 nets routed, 26 tiles checked, 42 markers at the stage's nets (71 between other nets), 38 nets to route again
+   attempt 2: 38 nets routed, 14 tiles checked, 12 markers at the stage's nets (57 between other nets), 17 nets to route again
+   attempt 3: 17 nets routed, 9 tiles checked, 15 markers at the stage's nets (48 between other nets), 6 nets to route again
+   attempt 4: 6 nets routed, 9 tiles checked, 2 markers at the stage's nets (40 between other nets), 2 nets to route again
+   attempt 5: 2 nets routed, 4 tiles checked, 0 markers at the stage's nets (30 between other nets), 0 nets to route again
+
+E8's first check, before untouched nets were left out, counted 50
+corner-spacing entries on M2 and M3, of which 2 touch the stage's nets
+(W3 reported 47 corner-spacing violations on M2 and M3; E5's first
+check counted 97 entries without the filter). The first
+attempt's remaining markers were the first route's nine M2 shorts
+against held wires and end-of-line keep-outs on M4 and M5; each later
+attempt, with both nets of each marker routed as ordinary nets, left
+fewer.
+
+.. code-block:: text
+
+   Registers given a delay cell in front of their clock pins (setup slacks in ps at SS)
+     registers                                   cells                      ending    after  outputs
+     u_l1.u_act.prelu_q[20]$_DFF_P_              1 x BUFx2_ASAP7_75t_R       -10.2     10.5     16.2
+     u_l1.u_act.prelu_q[21]$_SDFF_PN0_           2 x BUFx2_ASAP7_75t_SL      -10.1     15.9     25.0
+     u_l4.u_act.prelu_q[20]$_DFF_P_              2 x BUFx2_ASAP7_75t_SL       +1.8     26.7     32.8
+     u_l2.u_act.high_part_q[29]$_DFF_P_          2 x BUFx2_ASAP7_75t_R        +1.9     43.3    597.1
+
+   figure           routed                 repaired               rerouted
+   setup ss         -43.6 (24)             +5.8 (0)               -4.9 (2)
+   hold ss          +2.2 (0)               +6.3 (0)               +6.3 (0)
+   setup ff         +248.3 (0)             +248.3 (0)             +247.9 (0)
+   hold ff          -0.4 (1)               +5.0 (0)               -5.9 (4)
+
+Launch skew moved seven registers (gains of 30 to 73 ps). The window step
+put delay cells in front of four macros, seven west stream registers and
+two east stream registers (now -19.2 and -19.6 ps at SS). The repair
+added 90 cells (55 hold buffers, 20 clock delay cells, 15 buffers of slew
+and setup repair) and resized 23; 281 nets were routed in all. The "setup ff" figure of E2 to E4 (+538.3 ps) was the
+first path group's, not the worst: the figure now takes the worst over all
+groups.
+
+Setup on sign-off's extraction is -4.9 ps at ``u_coef.rdata[8]`` (the
+register read, 863 ps from the clock of ``u_cdc.access_addr[6]`` to the
+D pin) and -2.1 ps
+at ``u_l4.u_act.prelu_q[16]``; both passed on the placement estimates of
+the changed nets. Hold at FF lost 10.9 ps between repair and extraction:
+-5.9 ps on ``u_rst_core.stage3/SI`` from ``scan_in[4]``, through hold
+buffers that the repair added, -2.4 and -0.1 ps on ``u_l4.u_act.slope_q``
+registers from coefficient words (as in E4), and -0.9 ps on
+``u_coef.rdata[25]/SE``. The pin uncertainty covered the sinks of the
+rewired clock nets, but the buffers that hold repair adds are themselves
+timed on estimates until routed. A second round of hold repair on the
+routed result, at sign-off's extraction, with only those few nets routed,
+is the next step; a hold margin on every endpoint large enough for the
+whole loss (16 ps) was not tried.
+
+15. Final stage F8 and whole sign-off run W4
+============================================
+
+F8 is the final stage on E8 (fill, GDS and picture in 2.2 minutes). W4 ran
+on it in 41 minutes on 10 cores (15.4 GB, ``runs/signoff_w4.txt``) and
+ended ``SIGNOFF FAIL``: failed clocks, routing and drc, open slack. Routing
+and DRC found nothing: each failed only on its item "nothing fails under
+the pending row", since the command reads the pending list when the run
+starts and the list still held W3's rows. Both classes are therefore
+closed on F8, and the list now holds slack and clocks.
+
+==========================  ==============================  ==============================
+Item                        W3 (F7)                         W4 (F8)
+==========================  ==============================  ==============================
+Setup, SS                   -16.2 ps, 9 endpoints           -4.9 ps, 2 endpoints
+Setup, TT and FF            +178.6 and +247.7 ps            +179.3 and +247.8 ps
+Hold, FF                    +0.2 ps                         -5.5 ps, 3 endpoints
+Hold, SS                    +6.3 ps                         +6.3 ps
+Clock slew, TT (60 ps)      under the limit                 68.8 ps on 2 pins
+Routing rules               70 violations                   none
+DRC, sampled windows        28 markers                      none
+Static drop, VDD and VSS    1.19% and 1.67%                 1.19% and 1.67%
+Slew, worst at SS           0.287 ns (limit 0.32)           0.287 ns
+Power at TT                 73.0 mW                         73.0 mW
+Cell area                   11,354 um2                      11,357 um2
+==========================  ==============================  ==============================
+
+.. code-block:: text
+
+   OPEN  slack        39 of 42 items passed, 689 s
+         fail setup/func/SS: -0.004885 ns (at least 0), u_cdc.access_addr[6]$_DFFE_PP_/QN to u_coef.rdata[8]$_DFFE_PP_/D; 2 of 21769 endpoints miss ...
+         fail hold/func/FF: -0.005523 ns (at least 0), scan_in[4] to u_rst_core.stage3$_DFF_P_/SI; 3 of 21766 endpoints miss ...
+   FAIL  clocks       14 of 16 items passed, 1577 s
+         fail slew/func/TT: 68.815 ps (at most 60), u_l4.u_act.slope_q[0]$_DFF_P_/CLK; 2 of 9813 pins over
+   FAIL  drc          3 of 4 items passed, 1723 s
+         fail pending/*: nothing fails under the pending row sru:drc: remove the row
+   FAIL  routing      6 of 7 items passed, 2448 s
+         fail pending/*: nothing fails under the pending row sru:routing: remove the row
+
+Sign-off's setup figure equals the stage's own timing of E8 to the
+picosecond; its hold at FF (-5.5 ps) is 0.4 ps better than the stage's.
+The clock slew is new and comes from launch skew: E8 moved three slope
+registers of L4 (``slope_q[0]``, ``[3]`` and ``[6]``) onto the tree net
+``clknet_4_8__leaf_clk_regs``, and the step judges the setup of the moved
+register's paths, not the slew at its clock pin. It needs a slew bound on
+the net that a register moves to.
+
+Trial E9 timed E8's result at its own extraction (the stage's finish
+step) and repaired hold alone, without routing: 68 endpoints lay under
+the 5 ps margin, 63 buffers brought hold at FF to +5.0 ps on estimates,
+and setup stayed at -4.9 ps. As E8 showed, such buffers lose about 10 ps
+once routed, so a second round needs a larger margin for the nets that it
+adds, or an estimate of them closer to the extraction.
+
+The project's own checks on F8, with W4's parasitics where they need
+them: the layout check (utilization 50.0%, SLVT 11.4% of 83,114 cells),
+the four-state runs on the RTL and on the routed netlist, the scan flush
+of all nine chains (47,198 bits), the views and their check, and the bus
+table pass. The clock check fails on five items (24 passed): the four
+macros of L3 banks 2 and 3 (+51.4 to +54.3 ps ahead at SS) and L1 bank 1
+(+40.0 ps at SS, where the window step found no delay cell that fits);
+the east stream group now passes (-27.1 ps). The register insertion at
+SS is 298.8 to 465.0 ps (mean 388.7 ps), and at FF 181.3 to 280.3 ps
+(mean 233.8 ps).

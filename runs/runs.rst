@@ -52,6 +52,13 @@ E3     8147280    3   repair stage      -16.2     -          +0.1  -         0  
 F7     8147280    3   final, GDS        -         -          -     -         -       65,419
 W3     8147280    3   sign-off, F7      -16.2     -73.9      +0.2  -         28      65,419 (11,354)
 E4     8147280    3   repair trial      -11.7     -          -5.2  -         0       65,419
+E5     8147280    3   check trial       -         -          -     -         206     65,419
+E6     8147280    3   route, stop       -         -          -     -         -       65,419
+E7     8147280    3   route, stop       -         -          -     -         -       65,419
+E8     8147280    3   repair stage      -4.9      -          -5.9  -         0       65,419
+F8     8147280    3   final, GDS        -         -          -     -         -       65,419
+W4     8147280    3   sign-off, F8      -4.9      -7.0       -5.5  -         pass    65,419 (11,357)
+E9     8147280    3   hold trial        -4.9      -          +5.0  -         -       65,419
 =====  =========  ==  ================  ========  =========  ====  ========  ======  ======================
 
 The records of the runs are:
@@ -83,4 +90,14 @@ The records of the runs are:
   F7 the final stage on it and W3 the whole sign-off run on F7 (its lines
   in ``signoff_w3.txt``). The slack of E2 to E4 is that of sign-off's
   extraction of the repaired database, timed by the stage, and their DRC
-  column counts the scratch route's violations.
+  column counts the scratch route's violations. Section 14 holds the
+  trials E5 (the router's check of E3's routes and a second route of
+  their markers' nets; its DRC column counts marker entries between two
+  nets, untouched nets included), E6 and E7 (routes of the changed nets
+  in the whole block and with ordinary held nets, both stopped), and E8,
+  the second version of the repair stage (flow 1e66a1d), whose DRC column
+  counts the router's markers at the stage's nets after its last attempt.
+  Section 15 holds F8, the final stage on E8, W4, the whole sign-off run
+  on F8 (its lines in ``signoff_w4.txt``), and E9, a hold repair of E8's
+  result on its extraction, not routed, whose hold is on placement
+  estimates of the buffers that it adds.
