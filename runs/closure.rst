@@ -859,3 +859,14 @@ macros of L3 banks 2 and 3 (+51.4 to +54.3 ps ahead at SS) and L1 bank 1
 the east stream group now passes (-27.1 ps). The register insertion at
 SS is 298.8 to 465.0 ps (mean 388.7 ps), and at FF 181.3 to 280.3 ps
 (mean 233.8 ps).
+
+W5 ran routing, DRC and clocks again on F8 with the corrected pending
+list (slack and clocks), in 37 minutes on 12 cores
+(``runs/signoff_w5.txt``): routing and DRC pass, and clocks is open on its
+pending row. The verdict of such a run is ``SIGNOFF PARTIAL``.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1545 s
+   OPEN  clocks       14 of 16 items passed, 1771 s
+   PASS  routing      6 of 6 items passed, 2231 s

@@ -59,6 +59,7 @@ E8     8147280    3   repair stage      -4.9      -          -5.9  -         0  
 F8     8147280    3   final, GDS        -         -          -     -         -       65,419
 W4     8147280    3   sign-off, F8      -4.9      -7.0       -5.5  -         pass    65,419 (11,357)
 E9     8147280    3   hold trial        -4.9      -          +5.0  -         -       65,419
+W5     8147280    3   sign-off, F8      -         -          -     -         pass    65,419
 =====  =========  ==  ================  ========  =========  ====  ========  ======  ======================
 
 The records of the runs are:
@@ -100,4 +101,6 @@ The records of the runs are:
   Section 15 holds F8, the final stage on E8, W4, the whole sign-off run
   on F8 (its lines in ``signoff_w4.txt``), and E9, a hold repair of E8's
   result on its extraction, not routed, whose hold is on placement
-  estimates of the buffers that it adds.
+  estimates of the buffers that it adds. W5 is a partial sign-off run on
+  F8 (routing, DRC and clocks, with the pending list of slack and clocks;
+  its lines in ``signoff_w5.txt``).

@@ -32,7 +32,9 @@ setup at SS -4.9 ps on 2 endpoints and hold at FF -5.5 ps on 3 endpoints.
 The clocks check fails on the clock slew at TT of two registers that the
 repair stage's launch skew moved (68.8 ps against 60 ps). Routing and DRC
 found nothing; W4 marked them failed only because the pending list still
-named them when the run started, and the list has since been corrected.
+named them when the run started. With the corrected list, the partial run
+W5 ([runs/signoff_w5.txt](runs/signoff_w5.txt)) passes routing and DRC and
+leaves clocks open on its pending row.
 Every other check of sign-off passes. The project's own clock check fails
 on five macros. The second pass, its sign-off runs W2 to W4 and the repair
 stage are recorded in [runs/closure.rst](runs/closure.rst), and every run
@@ -60,8 +62,8 @@ row names another run; the records are of commit 1e66a1d's flow.
 | Outline | strip about 3:1 at 50% | core 445.39 x 146.88 um, die 449.71 x 151.20 um | W4 (goals) |
 | Scan chains | eight on clk within 5%, one on pclk, all flushed | chains of 1,215 to 1,216 flops (0.08%) and 84; flush of 47,198 bits passes on the routed netlist | F8, scripts/run_scan_flush.sh |
 | Global route | no overflow | no overflow, 16.0% of tracks | G7 |
-| Detailed route | no violation | none (D4); the repair stage ends with no violation at its 281 routed nets by the router's check of the spliced block (E8), and sign-off's routing check finds none | D4, E8, W4 |
-| DRC, LVS | clean | both pass (DRC on 144 of 720 windows, as sign-off samples them) | W4 |
+| Detailed route | no violation | none (D4); the repair stage ends with no violation at its 281 routed nets by the router's check of the spliced block (E8), and sign-off's routing check finds none | D4, E8, W4, W5 |
+| DRC, LVS | clean | both pass (DRC on 144 of 720 windows, as sign-off samples them) | W4, W5 |
 
 ## Closed and open
 
