@@ -197,3 +197,4 @@ clean-flow:
 # ==========================================================================
 
 include flow/views.mk
+include eco/frame_count/eco.mk

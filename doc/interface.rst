@@ -134,6 +134,8 @@ Address     Name              Access  Reset      Fields
 0x00C       HEIGHT            RW      1080       [10:0] H, 1 to 2040
 0x010       INFO              RO      CH         [3:0] CH
 0x014       APB_STATUS        RO      -          [0] CORE_RESET
+0x018       FRAME_COUNT       RO/WC   0          [15:0] DONE, [23:16] DROPPED,
+                                                 [31:24] ERRORS, section 3.6
 0x100       L1 weights        RW      none       section 3.3
 0x200       L2 weights        RW      none       section 3.3
 0x300       L3 weights        RW      none       section 3.3
@@ -144,6 +146,10 @@ Address     Name              Access  Reset      Fields
 APB_STATUS is held in the ``pclk`` domain. CORE_RESET is 1 while the APB
 side sees the core domain in reset. Every other register is in the ``clk``
 domain.
+
+FRAME_COUNT is added in release 1.1, and release 1.0 answers an access to
+0x018 with ``apb_pslverr`` = 1. Addresses 0x01C to 0x0FC are unmapped in
+both releases.
 
 3.2 Control and status
 ----------------------
@@ -205,6 +211,37 @@ Weights and channel settings have no reset and keep their values through
 either reset. A write to them while STATUS.FRAME_BUSY is 1 completes with
 ``apb_pslverr`` = 1 and has no effect. Reads are allowed at any time.
 
+3.6 Frame counters
+------------------
+
+FRAME_COUNT is added in release 1.1. Its three fields count frame events,
+so that a driver which polls STATUS.FRAME_BUSY can tell how many frames
+ended between two polls, and how many were discarded or abandoned. The
+events are given in the following table.
+
+=========  =======  ==========================================================
+Field      Bits     Incremented in the ``clk`` cycle in which
+=========  =======  ==========================================================
+DONE       [15:0]   STATUS.FRAME_BUSY returns to 0 after a frame whose last
+                    quad entered the output FIFO. An abandoned frame is not
+                    counted.
+DROPPED    [23:16]  an event sets STATUS.FRAME_DROPPED (section 3.2), whether
+                    or not the flag is already 1
+ERRORS     [31:24]  an event sets STATUS.FRAME_ERROR (section 3.2), whether
+                    or not the flag is already 1
+=========  =======  ==========================================================
+
+Each field counts at most once a cycle, so two events in one cycle count
+once. Each field counts modulo its width and wraps from its largest value
+to 0. DONE changes in the same cycle as FRAME_BUSY, so a read that returns
+FRAME_BUSY = 0 at the end of a frame also returns that frame in DONE.
+
+A write of any value to FRAME_COUNT (WC in the map) clears all three
+fields and completes with ``apb_pslverr`` = 0. When a count meets the
+write in one cycle, the count wins (section 4.2). Reads are allowed at any
+time and have no effect. ``rst_n`` clears the fields, and ``presetn``
+leaves them as they are.
+
 4. Access timing and outcomes
 =============================
 
@@ -234,6 +271,9 @@ WIDTH or HEIGHT written mid-frame      Accepted. The frame keeps its size and th
 CTRL.UPDATE set mid-frame              The frame completes. The next frame that
                                        starts while it is 1 is discarded.
 Status flag set and cleared together   The flag is set.
+FRAME_COUNT written in the cycle of a  The count wins. A field that counts in
+count (added in 1.1)                   that cycle reads 1 afterwards, and the
+                                       others read 0.
 Access while the core is in reset      ``apb_pslverr`` = 1, reads 0, no effect.
 Write in flight when ``rst_n``         ``apb_pslverr`` = 1. The write may or may
 asserts                                not have been performed.

@@ -298,6 +298,12 @@ abandoned frame has drained. A coefficient write while it is set completes
 with ``apb_pslverr`` = 1 and has no effect, so a frame never mixes old and
 new coefficients.
 
+Release 1.1 adds three frame counters beside the status flags, made as an
+ECO on the release 1.0 layout. DONE counts frames that complete, DROPPED
+the frames discarded under CTRL.UPDATE and ERRORS the framing errors. They
+are read together in FRAME_COUNT and cleared together by a write to it
+(interface specification, section 3.6).
+
 6. Clocks, resets and test
 ==========================
 

@@ -40,16 +40,25 @@ mkdir -p build/ci
 step model-selftest python3 model/test_sru_model.py
 step sram-models bash scripts/run_sram_model_test.sh rtl/sram
 
-# The function checks run beside the flow through global placement, on the
-# cores that the flow leaves.
+# The function checks of both levels run beside the flow through global
+# placement, on the cores that the flow leaves. The frame counter ECO's
+# level runs on its patched copy of the sources.
 spare=$(( $(nproc) > threads + 1 ? $(nproc) - threads : 1 ))
-(
-    signoff_step build/ci/function.log \
-        run signoff/sru.toml --only lock,design,bench,coverage,mutants \
-        --out build/signoff_ci_function -j "$spare" > build/ci/function.out 2>&1
-    echo $? > build/ci/function.rc
-) &
+eco_cores=$(( spare > 1 ? spare / 2 : 1 ))
+base_cores=$(( spare > eco_cores ? spare - eco_cores : 1 ))
+function_checks() {
+    local config="$1" out="$2" cores="$3" name="$4"
+    signoff_step "build/ci/$name.log" \
+        run "$config" --only lock,design,bench,coverage,mutants \
+        --out "$out" -j "$cores" > "build/ci/$name.out" 2>&1
+    echo $? > "build/ci/$name.rc"
+}
+step eco-source make eco-source
+function_checks signoff/sru.toml build/signoff_ci_function "$base_cores" function &
 function_job=$!
+function_checks signoff/sru_frame_count.toml build/signoff_ci_function_frame_count "$eco_cores" \
+    function_frame_count &
+eco_function_job=$!
 
 step flow-place make place NUM_THREADS="$threads"
 step signoff-early signoff_step build/ci/early.log \
@@ -58,8 +67,10 @@ step floorplan-check make check NUM_THREADS="$threads"
 step mutant-proof env PROVE_TASKS=prove bash scripts/prove_mutant_l3_newest.sh
 
 wait "$function_job"
-function_rc() { cat build/ci/function.out; return "$(cat build/ci/function.rc 2>/dev/null || echo 1)"; }
-step signoff-function function_rc
+wait "$eco_function_job"
+function_rc() { cat "build/ci/$1.out"; return "$(cat "build/ci/$1.rc" 2>/dev/null || echo 1)"; }
+step signoff-function function_rc function
+step signoff-function-frame-count function_rc function_frame_count
 
 echo
 if [ "$failed" -ne 0 ]; then
