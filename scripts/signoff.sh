@@ -3,14 +3,14 @@
 # signoff.sh : whole sign-off run and the project's own checks
 # ==========================================================================
 
-# Runs on the final database of build/flow, which `make signoff` builds
-# first. Each step prints its verdict, and the last line counts them.
+# Runs on the final databases of build/flow (v1.0) and of the frame
+# counter ECO, which `make signoff` builds first. Each step prints its
+# verdict, and the last line counts them.
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 threads="${NUM_THREADS:-8}"
-final=build/flow/6_final.odb
 passed=0
 failed=0
 names=()
@@ -33,12 +33,14 @@ step() {
 # OPEN counts as a pass here, because every miss then stands on the
 # pending list. Only PASS is signed off. RECORD=1 renews runs/signoff.csv.
 signoff_whole() {
+    local config="$1" out="$2"
     local record=()
     if [ "${RECORD:-0}" = 1 ]; then
         record=(--record)
     fi
-    signoff run signoff/sru.toml "${record[@]}" --out build/signoff -j "$threads" 2>&1 | tee build/signoff.log
-    grep -q '^SIGNOFF \(PASS\|OPEN\)' build/signoff.log
+    signoff run "$config" "${record[@]}" --out "$out" -j "$threads" > "$out.log" 2>&1
+    cat "$out.log"
+    grep -q '^SIGNOFF \(PASS\|OPEN\)' "$out.log"
 }
 
 openroad_check() {
@@ -47,35 +49,75 @@ openroad_check() {
     env "$@" openroad -exit -no_init -threads "$threads" "$script"
 }
 
+# The own checks of one level's final database
+own_checks() {
+    local level="$1" flow="$2" out="$3" scan_report="$4" rtl="$5"
+    local final=$flow/6_final.odb
+    local spef=$out/parasitics
+    local checks=build/checks/$level
+    mkdir -p "$checks"
+
+    step "$level layout-check" openroad_check scripts/check_floorplan.tcl CHECK_DB="$final"
+    step "$level clock-check" openroad_check scripts/check_clocks.tcl CHECK_DB="$final" \
+        CHECK_SPEF_SS="$spef/SS.spef" CHECK_SPEF_FF="$spef/FF.spef" \
+        CHECK_REPORT="$checks/clocks_final.txt" FLOW_BUILD="$checks" \
+        FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}" NUM_THREADS="$threads"
+    step "$level xprop-rtl" env RTL_DIR="$rtl" BUILD_DIR="build/sims/$level/xprop" bash scripts/run_xprop.sh
+    step "$level xprop-final" env RTL_DIR="$rtl" BUILD_DIR="build/sims/$level/xprop_final" \
+        bash scripts/run_xprop.sh "$flow/6_final.v"
+    step "$level scan-flush" env SCAN_REPORT="$scan_report" BUILD_DIR="build/sims/$level/scan_flush" \
+        bash scripts/run_scan_flush.sh "$flow/6_final.v"
+    step "$level bus-table" openroad_check scripts/bus_table.tcl TABLE_DB="$final" \
+        TABLE_SPEF_SS="$spef/SS.spef" TABLE_SPEF_FF="$spef/FF.spef" \
+        TABLE_OUT="$checks/bus_table.rst" FLOW_BUILD="$checks" \
+        FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}" NUM_THREADS="$threads"
+    step "$level views" make views BUILD="$flow"
+    step "$level view-check" make check-views BUILD="$flow"
+}
+
 mkdir -p build/checks
 
 # ==========================================================================
 # Sign-off
 # ==========================================================================
 
-step signoff signoff_whole
+# DONE's wrap takes 65,536 frames, too long for the sign-off bench, so the
+# ECO level's bench runs it here, beside the sign-off runs.
+done_wrap() {
+    env BUILD_DIR=build/long_bench_frame_count bash scripts/run_long_bench.sh \
+        eco/frame_count/design.json +test=done_wrap > build/checks/done_wrap.log 2>&1
+}
+done_wrap &
+done_wrap_job=$!
+
+# The two levels run side by side, each with half the threads
+whole_threads=$threads
+threads=$(( whole_threads > 1 ? whole_threads / 2 : 1 ))
+signoff_whole signoff/sru.toml build/signoff > /dev/null 2>&1 &
+base_job=$!
+signoff_whole signoff/sru_frame_count.toml build/signoff_frame_count > /dev/null 2>&1 &
+eco_job=$!
+level_result() {
+    cat "$2.log" 2>/dev/null
+    wait "$1"
+}
+step "v1.0 signoff" level_result "$base_job" build/signoff
+step "frame_count signoff" level_result "$eco_job" build/signoff_frame_count
+threads=$whole_threads
 
 # ==========================================================================
 # Own checks
 # ==========================================================================
 
-step layout-check openroad_check scripts/check_floorplan.tcl CHECK_DB="$final"
-# The clock check and the bus table read the parasitics of the whole run
-spef=build/signoff/parasitics
-step clock-check openroad_check scripts/check_clocks.tcl CHECK_DB="$final" \
-    CHECK_SPEF_SS="$spef/SS.spef" CHECK_SPEF_FF="$spef/FF.spef" \
-    CHECK_REPORT=build/checks/clocks_final.txt FLOW_BUILD=build/checks \
-    FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}" NUM_THREADS="$threads"
-step xprop-rtl bash scripts/run_xprop.sh
-step xprop-final env BUILD_DIR=build/sims/xprop_final bash scripts/run_xprop.sh build/flow/6_final.v
-step scan-flush bash scripts/run_scan_flush.sh build/flow/6_final.v
-step bus-table openroad_check scripts/bus_table.tcl TABLE_DB="$final" \
-    TABLE_SPEF_SS="$spef/SS.spef" TABLE_SPEF_FF="$spef/FF.spef" \
-    TABLE_OUT=build/checks/bus_table.rst FLOW_BUILD=build/checks \
-    FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}" NUM_THREADS="$threads"
+own_checks v1.0 build/flow build/signoff build/flow/reports/scan_chains.txt rtl
+own_checks frame_count build/frame_count/flow build/signoff_frame_count \
+    build/frame_count/flow/reports/scan_chains.txt build/frame_count/src/rtl
 
-step views make views
-step view-check make check-views
+job_result() {
+    cat "$2"
+    wait "$1"
+}
+step "frame_count done-wrap" job_result "$done_wrap_job" build/checks/done_wrap.log
 
 echo
 if [ "$failed" -ne 0 ]; then
