@@ -232,7 +232,11 @@ ERRORS     [31:24]  an event sets STATUS.FRAME_ERROR (section 3.2), whether
 =========  =======  ==========================================================
 
 Each field counts at most once a cycle, so two events in one cycle count
-once. Each field counts modulo its width and wraps from its largest value
+once. A misplaced first pixel whose ``s_axis_tlast`` is also wrong gives
+two errors in two cycles, one that abandons the frame and one that refuses
+the pixel as the next frame's first (specification, section 4.3). A first
+pixel taken while CTRL.UPDATE is 1 counts as dropped whatever its
+``s_axis_tlast``, and not as an error. Each field counts modulo its width and wraps from its largest value
 to 0. DONE changes in the same cycle as FRAME_BUSY, so a read that returns
 FRAME_BUSY = 0 at the end of a frame also returns that frame in DONE.
 

@@ -101,7 +101,9 @@ $(FC_BUILD)/eco_full.def: $(FC_BUILD)/patch.tcl $(FC_BUILD)/stage.stamp
 # Routing of the changed nets, fill and GDS
 # ==========================================================================
 
-# The repair stage's route, check and finish steps, in this folder
+# The repair stage's route, check and finish steps, in this folder. The
+# ECO's nets lie denser than a repair round's, so the route and check pair
+# may repeat seven times.
 $(FC_BUILD)/route.stamp: FORCE
 	$(call fc_stamp,$(FC_ROUTE_HASH))
 
@@ -118,6 +120,9 @@ $(FC_BUILD)/6_4_eco.odb: $(FC_BUILD)/eco_full.def $(FC_BUILD)/route.stamp
 	$(call fc_run,$(call fc_attempt,3),6_2_attempt3)
 	$(call fc_run,$(call fc_attempt,4),6_2_attempt4)
 	$(call fc_run,$(call fc_attempt,5),6_2_attempt5)
+	$(call fc_run,$(call fc_attempt,6),6_2_attempt6)
+	$(call fc_run,$(call fc_attempt,7),6_2_attempt7)
+	$(call fc_run,$(call fc_attempt,8),6_2_attempt8)
 	$(call fc_run,env FLOW_BUILD=$(FC_BUILD) ECO_STEP=finish $(OPENROAD) flow/eco.tcl,6_2_finish)
 	cp $(FC_BUILD)/6_3_eco.odb $@
 

@@ -1,0 +1,151 @@
+.. ==========================================================================
+.. eco_frame_count.rst : frame counter ECO on the v1.0 database
+.. ==========================================================================
+
+=====================================
+Frame counter ECO (release 1.1)
+=====================================
+
+Release 1.1 adds FRAME_COUNT at 0x018 (interface specification, section
+3.6) as an ECO on the routed v1.0 database. The v1.0 sources and flow
+scripts are unchanged, so ``make`` still rebuilds the v1.0 database. The
+change is a set of patches in ``eco/frame_count/`` that ``make
+eco-source`` applies to a copy in ``build/frame_count/src``, and the
+stages of ``eco/frame_count/eco.mk`` that turn the v1.0 final database
+into the 1.1 one. The runs below were made in this session on the v1.0
+database of rebuild R2, whose final picture is byte-identical to that of
+F11.
+
+1. Rebuild R2
+=============
+
+``make final NUM_THREADS=8`` from an empty build folder (the machine was
+new) rebuilt the v1.0 database. Every stage repeated R1: detailed routing
+left 19,049 violations after its first iteration, as D4 and D5 did, and
+the final picture equals ``runs/img/final.png`` byte for byte.
+
+==============  ==========  =========
+Stage           Time (s)    Peak (GB)
+==============  ==========  =========
+Synthesis       124         0.4
+Placement       492         1.6
+Clock tree      529         2.1
+Global route    1,171       3.5
+Detailed route  5,168       36.6
+Repair rounds   3,447       -
+==============  ==========  =========
+
+2. Patches and the ECO level's function
+=======================================
+
+The RTL patch changes ``sru_ctrl`` alone. It adds DONE (16 bits), DROPPED
+and ERRORS (8 bits each), widens the read data register to 32 bits and
+maps word 6. A frame counts as done when FRAME_BUSY falls with the next
+slot below the last row, which tells a complete frame from an abandoned
+one without a flop of its own. The model patch adds the counters to the
+reference model's frame events, and its self test passes (20 tests).
+
+The bench patch was written from the specification. The twelve runs of
+v1.0 are kept, since the bench may have twelve at most, and each checks
+FRAME_COUNT where its traffic gives counts: completed, dropped and
+abandoned frames in ``framing`` and ``coef_busy``, the core reset alone in
+mid-traffic in ``core_reset`` and ``core_pulse`` (with an access in the
+first cycle after it), ``presetn`` alone in mid-access in ``apb_hold``,
+and the clear meeting a count, the wraps of DROPPED and ERRORS and every
+unmapped word from 0x01C to 0x0FC in ``regs``. ``regs`` no longer expects
+an error from 0x018. The write's cycle in the core is found from the
+ports: the ``clk`` and ``pclk`` phases repeat every 5,000 cycles, so an
+access started at the same phase is performed in the same core cycle,
+and the bench moves the event against it by one cycle at a time.
+
+DONE's wrap needs 65,536 frames of 769 cycles, 536 s of simulation, so it
+runs outside the sign-off list, as ``+test=done_wrap`` through
+``scripts/run_long_bench.sh`` in ``scripts/signoff.sh``. It passed on the
+patched RTL, and failed on a copy whose DONE saturates at 0xFFFF (two
+failed checks).
+
+``signoff run signoff/sru_frame_count.toml --only
+lock,design,bench,coverage,mutants -j 4`` took 207 s:
+
+===========  ==================================================================
+Check        Result
+===========  ==================================================================
+design       pass, 14 of 14
+bench        pass, 16 of 16 (all twelve runs BENCH PASS; 6.7 s of simulation)
+coverage     pass, lines 100%, branches 99.46% (the scan bypass of the reset
+             synchronizer is the one branch not reached)
+mutants      pass, 30 of 30 and 19 of 20 in control logic; survivor 101, as
+             in v1.0
+===========  ==================================================================
+
+3. Synthesis and the cone patch
+===============================
+
+The patched copy was synthesized by the frozen ``flow/synth.tcl``: 66,898
+cells against 66,040 for v1.0 (+858) and 29,429 against 29,351 um2 of
+cell area. ABC maps the whole flat design again, so most of the difference
+is remapping. ``eco/frame_count/cones.py`` compares the two netlists
+structurally, with leaves at registers, ports, macros and constants,
+merges remapped nodes where it proves them equal, and copies the cones of
+the registers that differ into the database, reusing every layout net
+that carries a needed function (``build/frame_count/flow/reports/cones.txt``):
+
+=============================================  =======
+Item                                           Count
+=============================================  =======
+Registers new                                  53
+Registers changed (D input moved)              35
+Registers paired across a rename or merge      9
+Registers remapped by ABC, left alone          2,255
+  of them proved over their leaves             114
+  of them equal in 16,384 random patterns      484
+Cells copied from the patched synthesis        489 (436 gates, 53 flops)
+Layout cells swept                             130
+=============================================  =======
+
+The changed registers are ``u_ctrl.ctrl_rdata[10:0]``, ``resp_error``,
+``u_cdc.response_rdata[31:11]`` and two bits of ``u_l2.u_mac``, which are
+copied because their new cone reads one register fewer and the script
+copies rather than judge such a case. The 484 registers accepted on random
+patterns alone are left to sign-off's equivalence check.
+
+4. Stage
+========
+
+``eco/frame_count/stage.tcl`` reads the v1.0 final database, removes the
+fill and sources the patch. Each new cell starts at the mean of the placed
+cells on its nets and is legalized with every v1.0 cell locked. Each new
+flop takes the clock leaf and the scan chain of the nearest chain flop on
+an ungated ``clk`` leaf, at most four new sinks a leaf, and joins the
+chain after that flop. The 270 v1.0 nets that the cones read get one
+buffer each for their new loads, because repair cannot buffer in front of
+a marked pin. Every v1.0 cell but the flops, every clock net and every
+v1.0 net is then marked, and repair sizes and buffers the new logic alone.
+
+======================  ===========  ===========
+Figure (ps)             v1.0         patched
+======================  ===========  ===========
+Setup SS                +5.5         +5.5
+Hold FF                 +3.9         -11.5 (3)
+Slew over Liberty       none         none
+======================  ===========  ===========
+
+The patched column has the changed nets on placement estimates and the
+rest on sign-off's parasitics of v1.0. Cells added: 769 (489 copied, 270
+buffers for the v1.0 nets, 10 from repair). The clk chains hold 1,215 to
+1,239 flops after the stitch, a spread of 1.98%.
+
+5. Routing
+==========
+
+The 1,178 changed nets are routed by the repair stage's route and check
+steps (``flow/eco.tcl``), with the other wires held:
+
+=======  =====  ==============================  ================
+Attempt  Nets   Markers at the stage's nets     Nets again
+=======  =====  ==============================  ================
+1        1,178  370                             357
+2        357    199                             130
+3        130    78                              54
+4        54     30                              30
+=======  =====  ==============================  ================
