@@ -141,11 +141,70 @@ buffers for the v1.0 nets, 10 from repair). The clk chains hold 1,215 to
 The 1,178 changed nets are routed by the repair stage's route and check
 steps (``flow/eco.tcl``), with the other wires held:
 
-=======  =====  ==============================  ================
-Attempt  Nets   Markers at the stage's nets     Nets again
-=======  =====  ==============================  ================
-1        1,178  370                             357
-2        357    199                             130
-3        130    78                              54
-4        54     30                              30
-=======  =====  ==============================  ================
+=======  =====  ==============================  ================  ========
+Attempt  Nets   Markers at the stage's nets     Nets again        Time (s)
+=======  =====  ==============================  ================  ========
+1        1,178  370                             357               862
+2        357    199                             130               714
+3        130    78                              54                714
+4        54     30                              30                418
+5        30     35                              20                471
+6        20     16                              22                549
+7        22     9                               12                624
+8        12     0                               0                 326
+=======  =====  ==============================  ================  ========
+
+The repair stage of v1.0 allows five attempts, after which its nets were
+clean. This ECO's nets lie closer together and needed eight, so
+``eco.mk`` allows eight. Attempts 6 to 8 were run by hand with the
+commands and environment of ``eco.mk`` (the first try of attempt 6 ran
+without NUM_THREADS and stopped at once), then the finish step, and
+``make eco-final`` took the result from there. The router's check finds
+26 markers between other nets in the last attempt's tiles, as in v1.0's
+rounds, where sign-off's routing check passed.
+
+The finish step extracts the result with sign-off and times it
+(``build/frame_count/flow/reports/eco_report.txt``):
+
+===========  ===========  ===================  =====================
+Figure (ps)  v1.0 routed  patched, estimates   routed ECO (F13)
+===========  ===========  ===================  =====================
+Setup SS     +5.5         +5.5                 -40.3 (40 endpoints)
+Hold SS      +6.3         -18.3 (3)            +2.1
+Hold FF      +3.9         -11.5 (3)            +1.5
+Slew SS      none         none                 364.2 worst, 41 pins
+Slew FF      none         none                 330.3 worst, 11 pins
+===========  ===========  ===================  =====================
+
+Fill and GDS then took 35 s, and the final database F13 is
+``build/frame_count/flow/6_final.odb`` (picture
+``runs/img/final_frame_count.png``).
+
+6. What failed and why
+======================
+
+Two causes are read from the paths of the routed ECO.
+
+* The scan enable pins of the new flops hang on the scan-enable leaf nets
+  of their anchor flops, and the stage excludes SE from the buffers that
+  separate the new loads from v1.0 nets. Where the anchor is some way off
+  (many flops near ``u_ctrl`` sit on gated leaves, which the stage skips),
+  the leaf net gains long wires that are not repaired, because the net is
+  a v1.0 net and marked. 14 SE pins, among them v1.0 flops of ``u_coef``
+  on the same nets, and 27 other pins of such nets are over the 320 ps
+  slew limit at SS.
+* The worst setup path is the synchronous reset of the new counters,
+  timed against the 943 ps bound on ``rst_n``: 122.7 ps in the buffer that
+  separates the reset net, 106.1 ps in a fanout buffer and 156.0 ps in an
+  AND3 at x1, over long wires. Repair met it on placement estimates with
+  5 ps of margin, and the routed wires took 45 ps more.
+
+The stage after run F13 separates the SE loads like the other new loads
+and repairs the new logic with a setup margin of 50 ps, which covers the
+estimate's error seen on the reset path. It was run once only on the
+tree-stage database as a stand-in for the mechanics (284 separated nets,
+799 cells added, 1,206 nets to route), not on the v1.0 database, so
+``make eco-final`` reruns the ECO from the stage on. Not yet tried: taking
+the anchor from any ungated ``clk`` flop rather than the nearest chain
+flop, which would shorten the scan-enable and clock wires of the new
+flops.

@@ -78,6 +78,13 @@ F11    8147280    3   final, GDS        -         -          -     -         -  
 W8     8147280    3   sign-off, F11     +5.5      0          +3.9  -         pass    65,419 (11,362)
 W9     8147280    3   sign-off, F11     +5.5      0          +3.9  -         pass    65,419 (11,362)
 W10    8147280    3   release, F11      +5.5      0          +3.9  -         pass    65,419 (11,362)
+S5     8147280    3   synthesis         -         -          -     -         -       66,040 cells (Yosys)
+R2     8147280    3   final, GDS        -         -          -     -         0       65,419
+W11    8147280    3   sign-off, F12     +5.5      0          +3.9  -         pass    65,419 (11,362)
+S6     13861e8    3   ECO synthesis     -         -          -     -         -       66,898 cells (Yosys)
+X1     31e2916    3   ECO stage         +5.5      -          -11.5 -         -       65,419
+X2     31e2916    3   ECO route         -40.3     -          +1.5  -         0       65,419
+F13    31e2916    3   ECO final, GDS    -         -          -     -         -       65,419
 =====  =========  ==  ================  ========  =========  ====  ========  ======  ======================
 
 The records of the runs are:
@@ -146,3 +153,17 @@ The records of the runs are:
   release commit 2736c52 on R1's build folder (its lines in
   ``signoff_w9.txt``), and W10 the release run after it (``signoff_w10.txt``);
   ``release_1.0.rst`` is the release record.
+  R2 is ``make final NUM_THREADS=8`` of the same flow on a new machine
+  with an empty build folder, from synthesis (S5) to the final database
+  F12. Only its detailed route's first iteration (19,049 violations, as
+  D4 and D5) and its final picture, byte-identical to F11's, were compared
+  with R1; the stage figures were not read. W11 is the whole sign-off run
+  of the v1.0 level on F12 by ``scripts/signoff.sh v1.0``, with the same
+  figures as W9 (``signoff_w11.txt``).
+  S6 to F13 are the frame counter ECO of release 1.1 (``eco_frame_count.rst``):
+  the synthesis of the patched copy, the stage that copies the cones into
+  F12's database (X1, slack on placement estimates of the changed nets),
+  the route of the changed nets in eight attempts (X2, timed at sign-off's
+  extraction; its DRC column is the router's check of the spliced block),
+  and fill and GDS (F13). The RTL column of these rows gives the commit of
+  the patches, and the stage commit 31e2916 holds the scripts as run.

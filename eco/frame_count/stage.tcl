@@ -400,8 +400,10 @@ proc changed_nets {} {
 # the nets that the patch changed. The new and changed nets are estimated
 # from placement, the others keep sign-off's parasitics.
 # Repair cannot buffer a net in front of a pin that is marked, so each
-# v1.0 net that the cones read gets a buffer of its own for the new loads
-# first. The v1.0 nets then change by one load each and are left alone.
+# v1.0 net that the cones or the new flops' scan enables read gets a
+# buffer of its own for the new loads first. The v1.0 nets then change by
+# one load each and are left alone. (Run F13 left the scan enables on the
+# v1.0 leaf nets, and 14 SE pins went over the slew limit.)
 set isolated 0
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 foreach net [$block getNets] {
@@ -409,7 +411,7 @@ foreach net [$block getNets] {
     set loads {}
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [dict exists $placed [[$iterm getInst] getName]]
-            && [[$iterm getMTerm] getName] ni {SI SE CLK}} {
+            && [[$iterm getMTerm] getName] ni {SI CLK}} {
             lappend loads $iterm
         }
     }
@@ -453,7 +455,10 @@ foreach net [$block getNets] {
 estimate_parasitics -placement
 read_parasitics $parasitics_in
 repair_design -slew_margin 10 -max_utilization 80
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 80 \
+# The new nets are on placement estimates here, and in run F13 the routed
+# wires of the counters' reset path took 45 ps more than estimated, so
+# setup keeps a margin of 50 ps.
+repair_timing -setup -setup_margin 50 -repair_tns 100 -max_utilization 80 \
     -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin 5 -max_utilization 80 -skip_buffer_removal
 foreach object $marked {

@@ -26,6 +26,20 @@ of the block is the integration datasheet
 
 ## Status
 
+**Release 1.1 (frame counter ECO): built, not signed off.** Release 1.1
+adds FRAME_COUNT at 0x018 (doc/interface.rst section 3.6) as an ECO on the
+v1.0 database: patches in eco/frame_count/ applied to a copy of the
+sources, and a scripted stage on the v1.0 routed database
+(`make eco-final`). Its function checks pass at the ECO level (bench,
+coverage, mutants), and the ECO was placed, clocked, stitched and routed
+with every v1.0 cell in place (runs F13, X1 and X2). The routed ECO misses
+setup by 40.3 ps on the counters' synchronous reset and leaves 41 pins
+over the slew limit on scan-enable nets, so its sign-off run W12 does not
+pass; the misses stand in signoff/pending under `sru_frame_count:`, and
+[runs/eco_frame_count.rst](runs/eco_frame_count.rst) gives the causes and
+the fix, which is committed and has not been run on the v1.0 database.
+The figures of this paragraph are from the stage of commit 31e2916.
+
 **Released as v1.0 (commit 2736c52, annotated tag `v1.0`).** `make signoff
 NUM_THREADS=8` in a clean clone of that commit, on the build folder that
 run R1 had filled from synthesis by one `make signoff` of the same flow,
@@ -102,8 +116,24 @@ Closed at this commit:
 * The bus plan, integration datasheet, macro power estimate and pin table
   in doc/, with figures from F11 and W9.
 
+* Release 1.1's patches (RTL, model, bench), its specification, the cone
+  patch script, the ECO stage and its make targets, and its sign-off
+  configuration with its own goals and frozen exceptions; the ECO level's
+  function checks pass, in CI too, and the v1.0 level's whole sign-off run
+  on the rebuilt database (W11, from rebuild R2 on a new machine) ended
+  `SIGNOFF PASS` with the figures of W9, and its own checks all passed.
+
 Open:
 
+* Release 1.1 is not signed off: on the routed ECO (F13), setup misses
+  by 40.3 ps on the new counters' synchronous reset, and 41 pins on
+  scan-enable nets and the nets that the cones read are over the slew
+  limit (runs/eco_frame_count.rst section 6). The stage's fix is
+  committed and was tried only on a stand-in database, so the next
+  `make eco-final` reruns the ECO from the stage on.
+  The misses stand in signoff/pending under `sru_frame_count:`.
+* DONE's wrap is not reached by the twelve sign-off bench runs; it runs as
+  `+test=done_wrap` in scripts/signoff.sh (536 s) and passed there.
 * The flow from synthesis takes about 3 h 45 min on this machine (R1),
   and took over eight hours on the lost one; a release from an empty
   build folder needs a session that keeps its build folder, or two.
@@ -145,14 +175,20 @@ bash scripts/ci.sh
 
 It runs the model self-test, the macro model test, the flow through global
 placement with signoff's function checks (lock, design, bench, coverage,
-mutants) beside it, `signoff run --early` on the placed database, the
+mutants) of both levels, v1.0 and the frame counter ECO on its patched
+copy, beside it, `signoff run --early` on the placed database, the
 floorplan and scan check, and the proof of mutant 101, and closes with a
 passed/failed count. `.ci/run` calls it. On a clean clone of 8f52609 (before
 the proof was added) it passed in 35 minutes on 7 cores with the flow on 4
 threads, 30 of them in the flow. The CI run of the landing of ec6a819 (with
-the proof) passed in 30 minutes.
+the proof) passed in 30 minutes, and the last landing's in 883 s. With the
+ECO level's function checks added, a clean clone of 5174eb5 passed
+(`ci: 9 passed, 0 failed`) in 14 minutes here with the flow on 4 threads
+while an ECO route ran beside it; the function checks of both levels,
+on 6 and 5 cores, ended 3 minutes in, well inside the flow's 12, so the
+ECO level adds no time to CI on a machine of this size.
 
-The whole build and sign-off is one command:
+The whole build and sign-off of both levels is one command:
 
 ```
 make signoff NUM_THREADS=8
@@ -160,7 +196,10 @@ make signoff NUM_THREADS=8
 
 It runs the flow to GDS (synthesis, floorplan, power grid, placement with
 scan, clock tree, global and detailed routing, the two repair rounds on
-the routed database, fill, GDS), then `scripts/signoff.sh`: the whole
+the routed database, fill, GDS), then the frame counter ECO on that
+database (`make eco-final`: patched copy, its synthesis, the cone patch,
+the stage, the route of the changed nets, fill and GDS in
+build/frame_count/flow), then `scripts/signoff.sh` for both levels: the whole
 `signoff run` and the project's own checks (floorplan and layout check,
 clock arrivals, four-state reset simulation, scan flush of every chain on
 the final netlist, table of long buses) and the hand-off views
