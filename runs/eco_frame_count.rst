@@ -208,3 +208,41 @@ tree-stage database as a stand-in for the mechanics (284 separated nets,
 the anchor from any ungated ``clk`` flop rather than the nearest chain
 flop, which would shorten the scan-enable and clock wires of the new
 flops.
+
+7. Sign-off run W12
+===================
+
+``scripts/signoff.sh frame_count`` ran the whole sign-off run of
+``signoff/sru_frame_count.toml`` on F13 (``runs/signoff_w12.txt``):
+``SIGNOFF FAIL``, 25 checks passed, and routing, lvs, slack, electrical
+and record failed.
+
+==============  ===============================================================
+Check           Result
+==============  ===============================================================
+frozen          pass, 7 of 7: ports, pins, pin order, outline, placement and
+                clock tree kept, with the generated exceptions (130 swept
+                cells, 53 new flops)
+equiv           pass: the routed netlist against the patched synthesis
+gatesim         pass, 24 of 24, the decoder bus at two cycles on the routed
+                netlist
+goals           pass, 11 of 11: cells_added within 978, die area unchanged
+slack           fail: setup at SS -113.3 ps on 28 endpoints (u_cdc.access_addr
+                to u_ctrl.resp_error worst); hold +1.5 ps
+electrical      fail: 41 pins over the slew limit at SS
+routing         fail: 34 markers on M2, v1.0 wires against new flops
+lvs             fail: 16 shorts, v1.0 wires through new flops
+record          error: no row for sru_frame_count in runs/signoff.csv
+==============  ===============================================================
+
+The routing and LVS misses have one cause that the router's check of the
+spliced block did not show, because it looks only at the ECO's nets: new
+cells took free sites under M2 wires of v1.0 nets that were not rerouted.
+The stage must also reroute every v1.0 net whose wires cross a new cell,
+or keep new cells off such sites. This is not yet in the stage.
+
+Of the own checks, the layout check and both four-state runs passed, and
+the clock check failed on one item: the west stream's port registers lie
+30.2 ps from the mean arrival at SS, against 30 ps (27.7 ps on v1.0). The
+scan flush, bus table, views and view check and the DONE wrap run had not
+ended when the session stopped, so they are not results.

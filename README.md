@@ -33,9 +33,11 @@ sources, and a scripted stage on the v1.0 routed database
 (`make eco-final`). Its function checks pass at the ECO level (bench,
 coverage, mutants), and the ECO was placed, clocked, stitched and routed
 with every v1.0 cell in place (runs F13, X1 and X2). The routed ECO misses
-setup by 40.3 ps on the counters' synchronous reset and leaves 41 pins
-over the slew limit on scan-enable nets, so its sign-off run W12 does not
-pass; the misses stand in signoff/pending under `sru_frame_count:`, and
+setup (by 113.3 ps in sign-off), leaves 41 pins over the slew limit on
+scan-enable nets and 34 routing markers and 16 LVS shorts where new flops
+sit under v1.0 wires, so its sign-off run W12 ends `SIGNOFF FAIL` (25
+checks pass, frozen, equivalence and gate-level simulation among them;
+[runs/signoff_w12.txt](runs/signoff_w12.txt)); the misses stand in signoff/pending under `sru_frame_count:`, and
 [runs/eco_frame_count.rst](runs/eco_frame_count.rst) gives the causes and
 the fix, which is committed and has not been run on the v1.0 database.
 The figures of this paragraph are from the stage of commit 31e2916.
@@ -126,9 +128,12 @@ Closed at this commit:
 Open:
 
 * Release 1.1 is not signed off: on the routed ECO (F13), setup misses
-  by 40.3 ps on the new counters' synchronous reset, and 41 pins on
-  scan-enable nets and the nets that the cones read are over the slew
-  limit (runs/eco_frame_count.rst section 6). The stage's fix is
+  by 113.3 ps, 41 pins on scan-enable nets and the nets that the cones
+  read are over the slew limit, new flops short v1.0 M2 wires (routing
+  and LVS), and the clock check finds the west stream's port registers
+  at 30.2 ps from the mean arrival (runs/eco_frame_count.rst sections 6
+  and 7). The scan flush, bus table and views of the ECO level were not
+  run to their end. The stage's fix is
   committed and was tried only on a stand-in database, so the next
   `make eco-final` reruns the ECO from the stage on.
   The misses stand in signoff/pending under `sru_frame_count:`.
