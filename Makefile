@@ -2,11 +2,15 @@
 # Makefile : sru from RTL to GDS and sign-off
 # ==========================================================================
 
+# NUM_THREADS sets the threads of the checks and sign-off runs, whose
+# results do not depend on it. Every stage that writes a database runs at
+# a pinned count instead, which is part of its stamp, because placement,
+# the tree, routing and repair give other databases at other counts: a run
+# with another NUM_THREADS neither rebuilds a stage nor changes a result.
 NUM_THREADS ?= 8
-# Detailed routing is the longest stage and runs alone, so it gets more
-# threads. Its result depends on the count, which is therefore pinned and
-# part of its stamp.
-DRT_THREADS ?= 12
+STAGE_THREADS := 8
+# Detailed routing is the longest stage and runs alone, so it gets more.
+DRT_THREADS := 12
 FLOW_HOME   ?= /opt/orfs/flow
 BUILD       ?= build/flow
 LOGS        := $(BUILD)/logs
@@ -32,15 +36,15 @@ hash_of = $(shell (cat $(1); echo '$(2)') | sha256sum | cut -c1-16)
 # Synthesis reads only the file list of design.json, which is part of the
 # settings, so that a change to the bench's runs does not resynthesize.
 SYNTH_HASH     := $(call hash_of,$(RTL) flow/synth.tcl,$(RTL) $(CLOCK_PERIOD_PS))
-FLOORPLAN_HASH := $(call hash_of,flow/common.tcl flow/floorplan.tcl flow/pins.tcl flow/scan.tcl $(SDC_FILE),$(NUM_THREADS))
-PDN_HASH       := $(call hash_of,flow/common.tcl flow/pdn.tcl,$(NUM_THREADS))
-PLACE_HASH     := $(call hash_of,flow/common.tcl flow/place.tcl flow/scan.tcl $(SDC_FILE),$(NUM_THREADS))
-CTS_HASH       := $(call hash_of,flow/common.tcl flow/clock.tcl flow/cts.tcl $(SDC_FILE),$(NUM_THREADS))
-GRT_HASH       := $(call hash_of,flow/common.tcl flow/clock.tcl flow/grt.tcl $(SDC_FILE),$(NUM_THREADS))
+FLOORPLAN_HASH := $(call hash_of,flow/common.tcl flow/floorplan.tcl flow/pins.tcl flow/scan.tcl $(SDC_FILE),$(STAGE_THREADS))
+PDN_HASH       := $(call hash_of,flow/common.tcl flow/pdn.tcl,$(STAGE_THREADS))
+PLACE_HASH     := $(call hash_of,flow/common.tcl flow/place.tcl flow/scan.tcl $(SDC_FILE),$(STAGE_THREADS))
+CTS_HASH       := $(call hash_of,flow/common.tcl flow/clock.tcl flow/cts.tcl $(SDC_FILE),$(STAGE_THREADS))
+GRT_HASH       := $(call hash_of,flow/common.tcl flow/clock.tcl flow/grt.tcl $(SDC_FILE),$(STAGE_THREADS))
 DRT_HASH       := $(call hash_of,flow/common.tcl flow/drt.tcl,$(DRT_THREADS))
-ECO_HASH       := $(call hash_of,flow/common.tcl flow/clock.tcl flow/eco.tcl $(SDC_FILE),$(NUM_THREADS))
-ECO2_HASH      := $(call hash_of,flow/common.tcl flow/clock.tcl flow/eco.tcl flow/eco_round2.tcl $(SDC_FILE),$(NUM_THREADS))
-FINAL_HASH     := $(call hash_of,flow/common.tcl flow/final.tcl flow/gds.sh,$(NUM_THREADS))
+ECO_HASH       := $(call hash_of,flow/common.tcl flow/clock.tcl flow/eco.tcl $(SDC_FILE),$(STAGE_THREADS))
+ECO2_HASH      := $(call hash_of,flow/common.tcl flow/clock.tcl flow/eco.tcl flow/eco_round2.tcl $(SDC_FILE),$(STAGE_THREADS))
+FINAL_HASH     := $(call hash_of,flow/common.tcl flow/final.tcl flow/gds.sh,$(STAGE_THREADS))
 
 define stamp
 	@mkdir -p $(BUILD) $(LOGS)
@@ -55,7 +59,7 @@ define run
 	@cat $(LOGS)/$(2).time
 endef
 
-OPENROAD := openroad -exit -no_init -threads $(NUM_THREADS)
+OPENROAD := env NUM_THREADS=$(STAGE_THREADS) openroad -exit -no_init -threads $(STAGE_THREADS)
 
 .PHONY: synth floorplan pdn place cts grt drt eco eco2 final check early signoff clean-flow FORCE
 .DELETE_ON_ERROR:

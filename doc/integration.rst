@@ -343,3 +343,26 @@ Routing rules       |router_violations| violations         none
 The bound on the port registers is that of sign-off. The specification
 asks for 30 ps, against which section 6 gives the offset of each port
 group.
+
+13. Changes in release 1.1
+==========================
+
+Release 1.1 adds one register, FRAME_COUNT at 0x018 in the ``clk``
+domain (read only, a write clears it), which the interface specification
+describes in sections 3.1, 3.6 and 4.2. Nothing else changes at the
+ports: the pins, their order and layers, the outline, the power grid,
+the keep-outs, the port budgets and the decoder bus stay those of
+release 1.0, and INFO still reads the same.
+
+The change is an ECO on the routed database of release 1.0. The new
+cells (the counters, the read path and their clock and scan connections)
+take free sites near ``u_ctrl``; the cells of release 1.0 that the
+changed logic no longer reads are removed, every other one keeps its place
+and master, and only the nets whose pins changed are routed again. The
+new flops hang on existing leaves of the ``clk`` tree and join the ``clk``
+scan chains, whose lengths change, so the scan pattern files of the chip
+must be made again from the 1.1 netlist. The timing views and the
+netlist for the chip are built from the database of the ECO.
+
+Until the sign-off run of release 1.1 is recorded, the figures of this
+datasheet are those of release 1.0 named in section 1.

@@ -169,12 +169,22 @@ The finish step extracts the result with sign-off and times it
 ===========  ===========  ===================  =====================
 Figure (ps)  v1.0 routed  patched, estimates   routed ECO (F13)
 ===========  ===========  ===================  =====================
-Setup SS     +5.5         +5.5                 -40.3 (40 endpoints)
+Setup SS     +5.5         +5.5 (see below)     -40.3 (40 endpoints)
 Hold SS      +6.3         -18.3 (3)            +2.1
 Hold FF      +3.9         -11.5 (3)            +1.5
 Slew SS      none         none                 364.2 worst, 41 pins
 Slew FF      none         none                 330.3 worst, 11 pins
 ===========  ===========  ===================  =====================
+
+The setup figures of this report are those of the first path group that
+the timer returns, not the worst over all groups: the repair stage's
+figure procedure, which the ECO stage copied, takes the first path of
+the list. The worst setup path of F13 in the same report's path listing
+(``eco_timing.txt``) has -113.3 ps, u_cdc.access_addr[2] to
+u_ctrl.resp_error, as sign-off run W12 found. The stage's own copy of the
+procedure now takes the worst over all groups; the repair stage's is
+part of the v1.0 flow and stays as it is, so the finish step's setup
+figure of the ECO is read from its path listing.
 
 Fill and GDS then took 35 s, and the final database F13 is
 ``build/frame_count/flow/6_final.odb`` (picture

@@ -83,7 +83,7 @@ R2     8147280    3   final, GDS        -         -          -     -         0  
 W11    8147280    3   sign-off, F12     +5.5      0          +3.9  -         pass    65,419 (11,362)
 S6     13861e8    3   ECO synthesis     -         -          -     -         -       66,898 cells (Yosys)
 X1     31e2916    3   ECO stage         +5.5      -          -11.5 -         -       65,419
-X2     31e2916    3   ECO route         -40.3     -          +1.5  -         0       65,419
+X2     31e2916    3   ECO route         -113.3    -          +1.5  -         0       65,419
 F13    31e2916    3   ECO final, GDS    -         -          -     -         -       65,419
 =====  =========  ==  ================  ========  =========  ====  ========  ======  ======================
 
@@ -164,6 +164,8 @@ The records of the runs are:
   the synthesis of the patched copy, the stage that copies the cones into
   F12's database (X1, slack on placement estimates of the changed nets),
   the route of the changed nets in eight attempts (X2, timed at sign-off's
-  extraction; its DRC column is the router's check of the spliced block),
+  extraction, its setup column the worst path of the finish step's path
+  listing, since the report's figure is that of the first path group, as
+  is X1's setup column; its DRC column is the router's check of the spliced block),
   and fill and GDS (F13). The RTL column of these rows gives the commit of
   the patches, and the stage commit 31e2916 holds the scripts as run.

@@ -41,9 +41,9 @@ $(FC_SRC)/patched: $(FC_OUT)/source.stamp
 FC_RTL         := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FC_DIR)/design.json"))["files"]))')
 FC_SYNTH_HASH  := $(call hash_of,flow/synth.tcl,$(FC_SOURCE_HASH) $(FC_RTL) $(CLOCK_PERIOD_PS))
 FC_CONES_HASH  := $(call hash_of,$(FC_DIR)/cones.py,)
-FC_STAGE_HASH  := $(call hash_of,$(FC_DIR)/stage.tcl flow/common.tcl flow/clock.tcl flow/scan.tcl $(SDC_FILE),$(NUM_THREADS))
-FC_ROUTE_HASH  := $(call hash_of,flow/common.tcl flow/clock.tcl flow/eco.tcl $(SDC_FILE),$(NUM_THREADS))
-FC_FINAL_HASH  := $(call hash_of,flow/common.tcl flow/final.tcl flow/gds.sh,$(NUM_THREADS))
+FC_STAGE_HASH  := $(call hash_of,$(FC_DIR)/stage.tcl $(FC_DIR)/spef_mix.py flow/common.tcl flow/clock.tcl flow/scan.tcl $(SDC_FILE),$(STAGE_THREADS))
+FC_ROUTE_HASH  := $(call hash_of,flow/common.tcl flow/clock.tcl flow/eco.tcl $(FC_DIR)/unblock.tcl $(SDC_FILE),$(STAGE_THREADS))
+FC_FINAL_HASH  := $(call hash_of,flow/common.tcl flow/final.tcl flow/gds.sh,$(STAGE_THREADS))
 FC_LOGS        := $(FC_BUILD)/logs
 
 .PHONY: eco-synth eco-patch eco-stage eco-route eco-final
@@ -124,7 +124,7 @@ $(FC_BUILD)/6_4_eco.odb: $(FC_BUILD)/eco_full.def $(FC_BUILD)/route.stamp
 	$(call fc_run,$(call fc_attempt,7),6_2_attempt7)
 	$(call fc_run,$(call fc_attempt,8),6_2_attempt8)
 	$(call fc_run,env FLOW_BUILD=$(FC_BUILD) ECO_STEP=finish $(OPENROAD) flow/eco.tcl,6_2_finish)
-	cp $(FC_BUILD)/6_3_eco.odb $@
+	$(call fc_run,env FLOW_BUILD=$(FC_BUILD) $(OPENROAD) $(FC_DIR)/unblock.tcl,6_2_unblock)
 
 $(FC_BUILD)/6_final.stamp: FORCE
 	$(call fc_stamp,$(FC_FINAL_HASH))
