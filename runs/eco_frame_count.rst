@@ -256,3 +256,109 @@ the clock check failed on one item: the west stream's port registers lie
 30.2 ps from the mean arrival at SS, against 30 ps (27.7 ps on v1.0). The
 scan flush, bus table, views and view check and the DONE wrap run had not
 ended when the session stopped, so they are not results.
+
+8. Second version of the stage
+==============================
+
+The causes of W12's misses were read from its reports and from the
+database F13, and the stage was changed for each (``stage.tcl`` of
+64a92db):
+
+* **Cells under v1.0 wires** (routing, LVS). The new flops carry pins
+  and obstructions on M2, and all 34 routing markers and 16 shorts of W12
+  lay at new flops under M2 wires of v1.0 nets that were not rerouted. The
+  legalizer now gets placement blockages over every site whose row an M1
+  or M2 wire of a v1.0 net crosses between the rails, with 40 nm of room
+  at the wires' ends (about 9,800 blockages around the new cells, 17,000
+  for the second legalization). Only the cells with M2 shapes stay there:
+  the other new cells are legalized a second time from the places asked
+  for, without the blockages, since their M1 pins are reached from any
+  free M2 track. In this version those are the 53 flops.
+* **Parasitics of the estimates** (setup hidden). A check in a scratch
+  session showed that the timer drops every parasitic that a SPEF file
+  it reads does not hold: a net with 1.41 fF of estimated wire read
+  0.00 fF once sign-off's SPEF was read after the estimate. The stage of
+  X1 did exactly that, so every new net was timed with no wire, and the
+  v1.0 nets whose pins changed with the wires of their old pins. That is
+  why F13's counter reset path met setup by 320 ps on the stage's
+  figures and missed it by 40 ps routed, and resp_error by 113 ps.
+  ``spef_mix.py`` now writes one SPEF for the timer: sign-off's for every
+  untouched net, and the placement estimate that the flow writes
+  (``estimate_parasitics -spef_file``) for the new nets and the changed
+  v1.0 signal nets (394), in sign-off's units. It stops on a net that is
+  in neither file, and was seen to stop on such a list. Clock leaves keep
+  sign-off's wires.
+* **Buffers for the new loads of v1.0 nets** now stand by the v1.0
+  driver, not among the new loads, so that the v1.0 net gains a short
+  branch and the long wire is a new net that repair can size and buffer.
+  Scan inputs are buffered off v1.0 nets as well: with them left on the
+  v1.0 net, a new flop at the head of a run saw 337 ps of slew at its SI
+  in trial ST10 below.
+* **Clock leaves.** The clk registers of v1.0 arrive over 99 ps at FF
+  (181 to 280 ps), and some of v1.0's chain flops sit on trunk nets or
+  behind delay cells on purpose. A new flop now takes only a tree leaf
+  (``clknet_leaf_N_clk_regs``) whose register arrives within 10 ps of the
+  mean at SS and FF, at most five new flops a leaf, and no leaf that
+  clocks a register of a port group of the clock check. Thirteen leaves
+  qualified near ``u_ctrl`` in trial ST10.
+* **Routing room beside v1.0 clock wires** (clock check). The clock root
+  net ``clk`` runs on M5 at x = 227 um through the area of the new cells,
+  and in W12 its capacitance rose from 11.9 to 13.6 fF: the scratch route
+  holds v1.0 clock wires without their non-default rule of double
+  spacing (read from ``flow/eco.tcl``), and the mean clk arrival moved by
+  6.7 ps at SS, the west stream's registers by 4.2 ps. The stage now
+  puts routing obstructions one track wide on both sides of each v1.0
+  clock wire on M4 to M7 where the changed nets run (about 9,500), and
+  ``unblock.tcl`` takes them off the routed block; it stops if their
+  number differs from the stage's.
+* **Repair.** Setup keeps a margin of 60 ps. Hold is repaired with a
+  margin of 8 ps, then again after the legalization, which moves cells.
+  With a margin of 15 ps, 1,302 endpoints fell within it, nearly all on
+  v1.0 paths that repair may not change, and repair added no buffer at
+  all.
+* **Figures.** The stage's slack figure now takes the worst path over all
+  path groups (section 5).
+
+The trials of the stage were run by hand on the v1.0 database with the
+extraction of the v1.0 final database reused (``FC_PARASITICS_IN``), each
+with one or more of the changes above. Their slack is on the stage's own
+estimates, of the patched, repaired and legalized block.
+
+=====  ==================================================  ==============================================
+Trial  Change over the one before                          Result
+=====  ==================================================  ==============================================
+ST0    blockages, first try (``make eco-stage``)           stopped: the placement check counted v1.0
+                                                           cells under the blockages as off their rows
+ST1    blockages cleared before the check; the v1.0        ran; hold -48.5 ps at SS, -36.2 at FF
+       SPEF without the changed nets (a first script,
+       replaced by spef_mix), driver-side buffers,
+       obstructions
+ST2    clock nets keep sign-off's wires; worst over all    hold -15.7 (SS), -24.9 (FF): a new flop on a
+       path groups                                         trunk net launched 81 ps before its capture
+ST3    only ``clknet_leaf_N_clk_regs`` leaves; hold        hold -28.2 (SS), -29.8 (FF): counter bits on
+       margin 15 ps                                        leaves 80 ps apart
+ST4    leaves within 10 ps of the mean, port groups and    stopped: no leaf for the 53rd flop
+       ``u_cdc`` left out
+ST5    ``u_cdc`` leaves allowed                            hold -17.5 (SS), -11.0 (FF); the last flop on
+                                                           a leaf over 100 um away; repair added no hold
+                                                           buffer (1,302 endpoints within 15 ps)
+ST6    second hold round after legalization; five flops    as ST5
+       a leaf
+ST7    changed v1.0 nets left open to repair               stopped: repair tried to buffer before a
+                                                           marked pin (RSZ-3006)
+ST8    ST6 with hold margin 8 ps                           repair still added no hold buffer; the SPEF
+                                                           check above found why
+ST9    spef_mix (estimates for new and changed nets)       setup -7.7 ps at SS on a copied cone of
+                                                           u_l2.u_mac.accumulate_q[0][61], moved 27 um
+                                                           by the blockages; hold +6.3 (SS), +3.5 (FF);
+                                                           slew 337 ps on 3 pins
+ST10   only cells with M2 shapes kept off v1.0 wires       setup +5.5 (v1.0's), the new endpoints +70.0
+                                                           at least; hold +6.3 (SS), +2.5 (FF); slew
+                                                           337 ps on 3 pins at new scan inputs
+=====  ==================================================  ==============================================
+
+ST10 with the scan inputs buffered off v1.0 nets is the stage of
+64a92db. The copied cones include two v1.0 registers of ``u_l2.u_mac``
+(section 3: ABC mapped them differently and their leaves differ), so the
+ECO also changes logic on a critical path of layer 2; the stage repairs
+it like the rest of the new logic.

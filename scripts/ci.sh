@@ -41,9 +41,16 @@ step model-selftest python3 model/test_sru_model.py
 step sram-models bash scripts/run_sram_model_test.sh rtl/sram
 
 # The function checks of both levels run beside the flow through global
-# placement, on the cores that the flow leaves. The frame counter ECO's
-# level runs on its patched copy of the sources.
-spare=$(( $(nproc) > threads + 1 ? $(nproc) - threads : 1 ))
+# placement, on the cores that the flow leaves: its stages run at the
+# thread count that the Makefile pins (STAGE_THREADS), whatever
+# NUM_THREADS says. The frame counter ECO's level runs on its patched copy
+# of the sources.
+flow_threads=$(sed -n 's/^STAGE_THREADS := *//p' Makefile)
+if ! [[ "$flow_threads" =~ ^[0-9]+$ ]]; then
+    echo "ci: no STAGE_THREADS in the Makefile"
+    exit 1
+fi
+spare=$(( $(nproc) > flow_threads + 1 ? $(nproc) - flow_threads : 1 ))
 eco_cores=$(( spare > 1 ? spare / 2 : 1 ))
 base_cores=$(( spare > eco_cores ? spare - eco_cores : 1 ))
 function_checks() {
@@ -60,7 +67,7 @@ function_checks signoff/sru_frame_count.toml build/signoff_ci_function_frame_cou
     function_frame_count &
 eco_function_job=$!
 
-step flow-place make place NUM_THREADS="$threads"
+step flow-place make place
 step signoff-early signoff_step build/ci/early.log \
     run signoff/sru.toml --early build/flow/4_place.odb --out build/signoff_ci_early
 step floorplan-check make check NUM_THREADS="$threads"

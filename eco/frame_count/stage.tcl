@@ -453,6 +453,11 @@ proc guard_clock_wires {changed} {
     set count 0
     foreach net [$block getNets] {
         if {[$net isSpecial] || [$net getSigType] ne "CLOCK" || [dict exists $changed [$net getName]]} continue
+        # Only the nets that the tree routed with the rule: v1.0 signal
+        # wires lie on the next track beside the leaves, which have none,
+        # and obstructions over them made the scratch route reroute those
+        # v1.0 nets attempt after attempt (run X4).
+        if {[$net getNonDefaultRule] eq "NULL"} continue
         foreach shape [wire_shapes $net] {
             lassign $shape name x0 y0 x1 y1
             if {$name ni {M4 M5 M6 M7} || ![in_near $bins $x0 $y0 $x1 $y1]} continue

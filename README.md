@@ -199,6 +199,17 @@ The whole build and sign-off of both levels is one command:
 make signoff NUM_THREADS=8
 ```
 
+Every stage that writes a database runs at a thread count that the
+Makefile pins and counts in its stamp (`STAGE_THREADS`, 8, and 12 for the
+detailed route), because placement, the tree, routing and repair give
+other databases at other counts. `NUM_THREADS` sets only the threads of
+the checks and the sign-off runs, so a run with another count neither
+rebuilds a stage nor changes a result: with the Makefile of 4e5784d,
+`make -n final NUM_THREADS=3` computed other stamps for eight stages of
+the v1.0 build folder; with this one it computes the same ten, and
+`make final NUM_THREADS=3` ran no stage and left every stamp's content
+and date as it was.
+
 It runs the flow to GDS (synthesis, floorplan, power grid, placement with
 scan, clock tree, global and detailed routing, the two repair rounds on
 the routed database, fill, GDS), then the frame counter ECO on that
