@@ -362,3 +362,48 @@ ST10 with the scan inputs buffered off v1.0 nets is the stage of
 (section 3: ABC mapped them differently and their leaves differ), so the
 ECO also changes logic on a critical path of layer 2; the stage repairs
 it like the rest of the new logic.
+
+9. Runs X3 and X4
+=================
+
+``make eco-final`` at 64a92db on the v1.0 database of R2 ran the stage
+(X3) and the route of the changed nets (X4). The machine was shut down
+during X4's eighth attempt, and its build folder was lost with it, so
+X4 has no final database and no sign-off run; the figures below are
+those that the session read from the stage's reports and the route's
+check before the shutdown.
+
+X3, the stage (815 s on 8 threads, 6 minutes of it sign-off's
+extraction of the v1.0 database):
+
+==================================  ==========================================
+Item                                X3
+==================================  ==========================================
+Cells added                         828: 489 copied, 296 buffers for new
+                                    loads of v1.0 nets, 43 from repair
+Routing obstructions                9,538, beside v1.0 clock wires
+Nets to route                       1,233
+Setup at SS                         +5.5 ps (a v1.0 path); the new
+                                    endpoints +70 ps at least
+Hold                                +6.3 ps at SS, +2.5 ps at FF; the new
+                                    endpoints +36.7 ps at least
+Slew over Liberty's limit           none
+clk scan chains                     1,215 to 1,242 flops (2.22% apart)
+==================================  ==========================================
+
+Its slack is on the stage's estimates: sign-off's parasitics for the
+untouched nets, placement estimates for the new and changed ones.
+
+X4, the route of the changed nets, counted these markers at the stage's
+nets in the router's check of the spliced block, attempt by attempt:
+327, 126, 55, 17, 39, 32 and 17. It did not converge. The markers of the
+later attempts were shorts and spacing between the scratch route's
+obstructions and v1.0 signal nets, which the next attempt then routed
+again, and so on: the stage had put an obstruction strip one track wide
+beside every v1.0 clock wire, leaves included, and on the leaves, which
+have no non-default rule, the next track holds v1.0 signal wires. Only
+the tree's root nets were routed with the double spacing of the
+non-default rule, which the scratch route does not apply to held wires;
+beside them the next track is empty. The stage of 22795a5 therefore
+puts the strips only beside the clock nets that carry a non-default
+rule. It has not yet been run on the v1.0 database.

@@ -15,77 +15,79 @@ repair. Hold, overflow and DRC stay empty until the stage that measures
 them has run. Area is the core
 area, with the standard-cell area (taps included) in parentheses.
 
-=====  =========  ==  ================  ========  =========  ====  ========  ======  ======================
-Run    RTL        CH  Stage reached     WNS (ps)  TNS (ps)   Hold  Overflow  DRC     Area (um2)
-=====  =========  ==  ================  ========  =========  ====  ========  ======  ======================
-S1     e06173f    4   synthesis         -         -          -     -         -       (10,270), 79,617 cells
-S2     e06173f    3   synthesis         -         -          -     -         -       (8,286), 66,127 cells
-P1     e06173f    4   placement, stop   -1,681    -8.2e6     -     -         -       65,483
-P2     24fa3a3    3   placement         -11.4     -115       -     -         -       65,483 (10,347)
-P3     4163639    3   placement         -79.1     -477       -     -         -       65,483 (10,792)
-P4     13e4307    3   placement         -11.0     -73.8      -     -         -       65,483 (10,338)
-C1     13e4307    3   clock tree, stop  -         -          -     -         -       65,483
-C2     13e4307    3   clock tree        -61.8     -267       -     -         -       65,483
-C3     13e4307    3   clock tree, stop  -72.5     -6,892     -     -         -       65,483
-C4     13e4307    3   clock tree        -13.0     -17.2      6.9   -         -       65,483
-G4     13e4307    3   global route      -31.1     -138       9.9   0         -       65,483 (11,613)
-D1     13e4307    3   detailed, stop    -         -          -     -         15,346  65,483
-P5     13e4307    3   placement         -12.6     -59.0      -     -         -       65,419 (10,393)
-C5     13e4307    3   clock tree        -4.9      -9.3       3.9   -         -       65,419
-G5     13e4307    3   global route      -31.8     -196       6.0   0         -       65,419
-D2     13e4307    3   detailed route    -         -          -     -         4       65,419
-E1     13e4307    3   repair, stop      +62.6     0          -49   -         -       65,419
-W1     13e4307    3   sign-off, F5      -15.5     -16.3      0.5   -         pass    65,419 (11,428)
-S3     8147280    3   synthesis         -         -          -     -         -       66,040 cells (Yosys)
-P6     8147280    3   placement         -30.3     -169       -     -         -       65,419 (10,125)
-C6     8147280    3   clock tree        -23.7     -92.2      0.2   -         -       65,419
-G6     8147280    3   global route      -53.4     -512       8.5   0         -       65,419
-D3     8147280    3   detailed, stop    -         -          -     -         19,168  65,419
-C7     8147280    3   clock tree        -23.7     -92.2      0.2   -         -       65,419
-G7     8147280    3   global route      -53.5     -527       10.0  0         -       65,419
-D4     8147280    3   detailed route    -         -          -     -         0       65,419
-F6     8147280    3   final, GDS        -         -          -     -         -       65,419
-W2     8147280    3   sign-off, F6      -43.6     -317       -0.4  -         pass    65,419 (11,350)
-E2     8147280    3   repair trial      -23.7     -          +5.1  -         2       65,419
-I7     8147280    3   grid trial, F6    -         -          -     -         -       65,419
-E3     8147280    3   repair stage      -16.2     -          +0.1  -         0       65,419
-F7     8147280    3   final, GDS        -         -          -     -         -       65,419
-W3     8147280    3   sign-off, F7      -16.2     -73.9      +0.2  -         28      65,419 (11,354)
-E4     8147280    3   repair trial      -11.7     -          -5.2  -         0       65,419
-E5     8147280    3   check trial       -         -          -     -         206     65,419
-E6     8147280    3   route, stop       -         -          -     -         -       65,419
-E7     8147280    3   route, stop       -         -          -     -         -       65,419
-E8     8147280    3   repair stage      -4.9      -          -5.9  -         0       65,419
-F8     8147280    3   final, GDS        -         -          -     -         -       65,419
-W4     8147280    3   sign-off, F8      -4.9      -7.0       -5.5  -         pass    65,419 (11,357)
-E9     8147280    3   hold trial        -4.9      -          +5.0  -         -       65,419
-W5     8147280    3   sign-off, F8      -         -          -     -         pass    65,419
-E10    8147280    3   repair round 2    +5.5      -          +5.0  -         0       65,419
-F9     8147280    3   final, GDS        -         -          -     -         -       65,419
-W6     8147280    3   sign-off, F9      +5.5      0          +4.4  -         pass    65,419 (11,363)
-E11    8147280    3   round 2 trial     +5.5      -          +5.0  -         -       65,419
-E12    8147280    3   repair round 2    +5.5      -          +3.9  -         0       65,419
-F10    8147280    3   final, GDS        -         -          -     -         -       65,419
-W7     8147280    3   sign-off, F10     +5.5      0          +3.9  -         pass    65,419 (11,362)
-S4     8147280    3   synthesis         -         -          -     -         -       66,040 cells (Yosys)
-P7     8147280    3   placement         -30.3     -169       -     -         -       65,419 (10,125)
-C8     8147280    3   clock tree        -23.7     -92.2      0.2   -         -       65,419
-G8     8147280    3   global route      -53.5     -527       10.0  0         -       65,419
-D5     8147280    3   detailed route    -         -          -     -         0       65,419
-E13    8147280    3   repair stage      -         -          -     -         0       65,419
-E14    8147280    3   repair round 2    -         -          -     -         0       65,419
-F11    8147280    3   final, GDS        -         -          -     -         -       65,419
-W8     8147280    3   sign-off, F11     +5.5      0          +3.9  -         pass    65,419 (11,362)
-W9     8147280    3   sign-off, F11     +5.5      0          +3.9  -         pass    65,419 (11,362)
-W10    8147280    3   release, F11      +5.5      0          +3.9  -         pass    65,419 (11,362)
-S5     8147280    3   synthesis         -         -          -     -         -       66,040 cells (Yosys)
-R2     8147280    3   final, GDS        -         -          -     -         0       65,419
-W11    8147280    3   sign-off, F12     +5.5      0          +3.9  -         pass    65,419 (11,362)
-S6     13861e8    3   ECO synthesis     -         -          -     -         -       66,898 cells (Yosys)
-X1     31e2916    3   ECO stage         +5.5      -          -11.5 -         -       65,419
-X2     31e2916    3   ECO route         -113.3    -          +1.5  -         0       65,419
-F13    31e2916    3   ECO final, GDS    -         -          -     -         -       65,419
-=====  =========  ==  ================  ========  =========  ====  ========  ======  ======================
+=====  =========  ==  ================  ========  =========  =====  ========  ======  ======================
+Run    RTL        CH  Stage reached     WNS (ps)  TNS (ps)   Hold   Overflow  DRC     Area (um2)
+=====  =========  ==  ================  ========  =========  =====  ========  ======  ======================
+S1     e06173f    4   synthesis         -         -          -      -         -       (10,270), 79,617 cells
+S2     e06173f    3   synthesis         -         -          -      -         -       (8,286), 66,127 cells
+P1     e06173f    4   placement, stop   -1,681    -8.2e6     -      -         -       65,483
+P2     24fa3a3    3   placement         -11.4     -115       -      -         -       65,483 (10,347)
+P3     4163639    3   placement         -79.1     -477       -      -         -       65,483 (10,792)
+P4     13e4307    3   placement         -11.0     -73.8      -      -         -       65,483 (10,338)
+C1     13e4307    3   clock tree, stop  -         -          -      -         -       65,483
+C2     13e4307    3   clock tree        -61.8     -267       -      -         -       65,483
+C3     13e4307    3   clock tree, stop  -72.5     -6,892     -      -         -       65,483
+C4     13e4307    3   clock tree        -13.0     -17.2      6.9    -         -       65,483
+G4     13e4307    3   global route      -31.1     -138       9.9    0         -       65,483 (11,613)
+D1     13e4307    3   detailed, stop    -         -          -      -         15,346  65,483
+P5     13e4307    3   placement         -12.6     -59.0      -      -         -       65,419 (10,393)
+C5     13e4307    3   clock tree        -4.9      -9.3       3.9    -         -       65,419
+G5     13e4307    3   global route      -31.8     -196       6.0    0         -       65,419
+D2     13e4307    3   detailed route    -         -          -      -         4       65,419
+E1     13e4307    3   repair, stop      +62.6     0          -49    -         -       65,419
+W1     13e4307    3   sign-off, F5      -15.5     -16.3      0.5    -         pass    65,419 (11,428)
+S3     8147280    3   synthesis         -         -          -      -         -       66,040 cells (Yosys)
+P6     8147280    3   placement         -30.3     -169       -      -         -       65,419 (10,125)
+C6     8147280    3   clock tree        -23.7     -92.2      0.2    -         -       65,419
+G6     8147280    3   global route      -53.4     -512       8.5    0         -       65,419
+D3     8147280    3   detailed, stop    -         -          -      -         19,168  65,419
+C7     8147280    3   clock tree        -23.7     -92.2      0.2    -         -       65,419
+G7     8147280    3   global route      -53.5     -527       10.0   0         -       65,419
+D4     8147280    3   detailed route    -         -          -      -         0       65,419
+F6     8147280    3   final, GDS        -         -          -      -         -       65,419
+W2     8147280    3   sign-off, F6      -43.6     -317       -0.4   -         pass    65,419 (11,350)
+E2     8147280    3   repair trial      -23.7     -          +5.1   -         2       65,419
+I7     8147280    3   grid trial, F6    -         -          -      -         -       65,419
+E3     8147280    3   repair stage      -16.2     -          +0.1   -         0       65,419
+F7     8147280    3   final, GDS        -         -          -      -         -       65,419
+W3     8147280    3   sign-off, F7      -16.2     -73.9      +0.2   -         28      65,419 (11,354)
+E4     8147280    3   repair trial      -11.7     -          -5.2   -         0       65,419
+E5     8147280    3   check trial       -         -          -      -         206     65,419
+E6     8147280    3   route, stop       -         -          -      -         -       65,419
+E7     8147280    3   route, stop       -         -          -      -         -       65,419
+E8     8147280    3   repair stage      -4.9      -          -5.9   -         0       65,419
+F8     8147280    3   final, GDS        -         -          -      -         -       65,419
+W4     8147280    3   sign-off, F8      -4.9      -7.0       -5.5   -         pass    65,419 (11,357)
+E9     8147280    3   hold trial        -4.9      -          +5.0   -         -       65,419
+W5     8147280    3   sign-off, F8      -         -          -      -         pass    65,419
+E10    8147280    3   repair round 2    +5.5      -          +5.0   -         0       65,419
+F9     8147280    3   final, GDS        -         -          -      -         -       65,419
+W6     8147280    3   sign-off, F9      +5.5      0          +4.4   -         pass    65,419 (11,363)
+E11    8147280    3   round 2 trial     +5.5      -          +5.0   -         -       65,419
+E12    8147280    3   repair round 2    +5.5      -          +3.9   -         0       65,419
+F10    8147280    3   final, GDS        -         -          -      -         -       65,419
+W7     8147280    3   sign-off, F10     +5.5      0          +3.9   -         pass    65,419 (11,362)
+S4     8147280    3   synthesis         -         -          -      -         -       66,040 cells (Yosys)
+P7     8147280    3   placement         -30.3     -169       -      -         -       65,419 (10,125)
+C8     8147280    3   clock tree        -23.7     -92.2      0.2    -         -       65,419
+G8     8147280    3   global route      -53.5     -527       10.0   0         -       65,419
+D5     8147280    3   detailed route    -         -          -      -         0       65,419
+E13    8147280    3   repair stage      -         -          -      -         0       65,419
+E14    8147280    3   repair round 2    -         -          -      -         0       65,419
+F11    8147280    3   final, GDS        -         -          -      -         -       65,419
+W8     8147280    3   sign-off, F11     +5.5      0          +3.9   -         pass    65,419 (11,362)
+W9     8147280    3   sign-off, F11     +5.5      0          +3.9   -         pass    65,419 (11,362)
+W10    8147280    3   release, F11      +5.5      0          +3.9   -         pass    65,419 (11,362)
+S5     8147280    3   synthesis         -         -          -      -         -       66,040 cells (Yosys)
+R2     8147280    3   final, GDS        -         -          -      -         0       65,419
+W11    8147280    3   sign-off, F12     +5.5      0          +3.9   -         pass    65,419 (11,362)
+S6     13861e8    3   ECO synthesis     -         -          -      -         -       66,898 cells (Yosys)
+X1     31e2916    3   ECO stage         +5.5      -          -11.5  -         -       65,419
+X2     31e2916    3   ECO route         -113.3    -          +1.5   -         0       65,419
+F13    31e2916    3   ECO final, GDS    -         -          -      -         -       65,419
+X3     64a92db    3   ECO stage         +5.5      -          +2.5   -         -       65,419
+X4     64a92db    3   ECO route         -         -          -      -         17      65,419
+=====  =========  ==  ================  ========  =========  =====  ========  ======  ======================
 
 The records of the runs are:
 
@@ -169,3 +171,9 @@ The records of the runs are:
   is X1's setup column; its DRC column is the router's check of the spliced block),
   and fill and GDS (F13). The RTL column of these rows gives the commit of
   the patches, and the stage commit 31e2916 holds the scripts as run.
+  X3 and X4 are the second version of the stage and the route of its
+  nets on R2's database (``eco_frame_count.rst`` section 9); their RTL
+  column gives the commit of the scripts as run. X3's slack is on the
+  stage's estimates. X4 was stopped by the machine's shutdown in its
+  eighth attempt; its DRC column is the router's count of markers at the
+  stage's nets after the seventh, and it has no timing.
