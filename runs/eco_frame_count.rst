@@ -407,3 +407,41 @@ non-default rule, which the scratch route does not apply to held wires;
 beside them the next track is empty. The stage of 22795a5 therefore
 puts the strips only beside the clock nets that carry a non-default
 rule. It has not yet been run on the v1.0 database.
+
+10. Rebuild R3 from a clean checkout
+====================================
+
+Release 1.1 is to come from one ``make signoff`` in a clean checkout with
+an empty build folder. The machine was new again, with an empty build
+folder, so run R3 started that command, ``make signoff NUM_THREADS=8``,
+in a clean clone of 22795a5 whose build folder was a new, empty folder.
+The CI run of the same commit (``bash .ci/run`` in another clean clone,
+with an empty HOME) ran beside it for its first 31 minutes, through R3's
+placement; after that R3 ran alone.
+
+Each stage of R3 so far gave the figures of the same stage of R1 (S4,
+P7, C8, G8, D5): 66,040 synthesized cells; setup at placement -30.3 ps
+(-169 ps total); after the tree -23.7 ps (-92.2 ps) with hold +0.2 ps;
+at global route -53.5 ps (-527 ps) with hold +10.0 ps and no overflow;
+and 19,049 violations after the detailed route's first iteration, as in
+D4, D5 and R2. Its times on this machine (2.0 GHz cores), against R2's on
+the machine before it:
+
+==================================  ============  ==========  ===========
+Stage                               R3 (s)        R2 (s)      R3 peak (GB)
+==================================  ============  ==========  ===========
+Synthesis (CI beside it)            316           124         0.4
+Floorplan                           32            -           0.9
+Power grid                          162           -           1.6
+Placement (CI beside it)            1,160         -           1.6
+Floorplan, grid and placement       1,354         492         -
+Clock tree                          1,133         529         2.1
+Global route                        2,446         1,171       3.5
+Detailed route, first iteration     4,092         -           33.3
+==================================  ============  ==========  ===========
+
+The stages that ran alone took 2.1 times R2's time. At that rate the
+v1.0 flow takes about 6.5 hours here, and the whole ``make signoff`` with
+the ECO and both sign-off runs 9 to 10 hours, more than one session can
+hold. R3 therefore could not end in this session, and release 1.1 was not
+made; see the end of this section for where R3 stopped.

@@ -26,21 +26,29 @@ of the block is the integration datasheet
 
 ## Status
 
-**Release 1.1 (frame counter ECO): built, not signed off.** Release 1.1
-adds FRAME_COUNT at 0x018 (doc/interface.rst section 3.6) as an ECO on the
-v1.0 database: patches in eco/frame_count/ applied to a copy of the
-sources, and a scripted stage on the v1.0 routed database
+**Release 1.1 (frame counter ECO): not signed off, not released.**
+Release 1.1 adds FRAME_COUNT at 0x018 (doc/interface.rst section 3.6) as
+an ECO on the v1.0 database: patches in eco/frame_count/ applied to a copy
+of the sources, and a scripted stage on the v1.0 routed database
 (`make eco-final`). Its function checks pass at the ECO level (bench,
-coverage, mutants), and the ECO was placed, clocked, stitched and routed
-with every v1.0 cell in place (runs F13, X1 and X2). The routed ECO misses
-setup (by 113.3 ps in sign-off), leaves 41 pins over the slew limit on
-scan-enable nets and 34 routing markers and 16 LVS shorts where new flops
-sit under v1.0 wires, so its sign-off run W12 ends `SIGNOFF FAIL` (25
-checks pass, frozen, equivalence and gate-level simulation among them;
-[runs/signoff_w12.txt](runs/signoff_w12.txt)); the misses stand in signoff/pending under `sru_frame_count:`, and
-[runs/eco_frame_count.rst](runs/eco_frame_count.rst) gives the causes and
-the fix, which is committed and has not been run on the v1.0 database.
-The figures of this paragraph are from the stage of commit 31e2916.
+coverage, mutants, in CI too). The first version of the stage was routed
+and signed off as F13 and W12, which ended `SIGNOFF FAIL` (setup -113.3
+ps, 41 slew pins, 34 routing markers and 16 LVS shorts where new flops sat
+under v1.0 wires; [runs/signoff_w12.txt](runs/signoff_w12.txt)). The
+second version of the stage (run X3, 64a92db) met setup, hold and slew on
+its estimates on the v1.0 database, but the route of its nets (X4) did
+not converge in seven attempts, because the routing room that the stage
+kept beside v1.0 clock leaves lay over v1.0 signal wires; the machine was
+shut down in the eighth. The fix (room only beside the tree's root nets,
+22795a5) has not been run. The misses stand in signoff/pending under
+`sru_frame_count:`, and [runs/eco_frame_count.rst](runs/eco_frame_count.rst)
+gives the causes, the trials and the runs (sections 6 to 10). The release
+needs one `make signoff` from a clean checkout with an empty build folder;
+that run (R3, at 22795a5) was started on a new machine whose stages take
+2.1 times as long as the last one's, so it needs 9 to 10 hours and could
+not end in one session (section 10 of that record gives where it
+stopped). These figures are of the runs named; the paragraph is of commit
+9930b83 and later.
 
 **Released as v1.0 (commit 2736c52, annotated tag `v1.0`).** `make signoff
 NUM_THREADS=8` in a clean clone of that commit, on the build folder that
@@ -127,29 +135,37 @@ Closed at this commit:
 
 Open:
 
-* Release 1.1 is not signed off: on the routed ECO (F13), setup misses
-  by 113.3 ps, 41 pins on scan-enable nets and the nets that the cones
-  read are over the slew limit, new flops short v1.0 M2 wires (routing
-  and LVS), and the clock check finds the west stream's port registers
-  at 30.2 ps from the mean arrival (runs/eco_frame_count.rst sections 6
-  and 7). The scan flush, bus table and views of the ECO level were not
-  run to their end. The stage's fix is
-  committed and was tried only on a stand-in database, so the next
-  `make eco-final` reruns the ECO from the stage on.
-  The misses stand in signoff/pending under `sru_frame_count:`.
+* Release 1.1 is not signed off: on the routed ECO of the first stage
+  (F13), setup misses by 113.3 ps, 41 pins on scan-enable nets and the
+  nets that the cones read are over the slew limit, new flops short v1.0
+  M2 wires (routing and LVS), and the clock check finds the west stream's
+  port registers at 30.2 ps from the mean arrival (runs/eco_frame_count.rst
+  sections 6 and 7). The scan flush, bus table and views of the ECO level
+  were not run to their end. The second stage (X3) is clean on its
+  estimates; its route (X4) did not converge and its fix is not yet run
+  (sections 8 and 9). The misses stand in signoff/pending under
+  `sru_frame_count:`.
+* Findings 1 and 2 of the review of v1.0 are fixed (pinned stage threads,
+  run excerpts with relative paths); finding 3, one `make signoff` from
+  an empty build folder with each stage's time, is not met: R3 has
+  recorded the times of the stages that it ran (runs/eco_frame_count.rst
+  section 10), but the whole command outlasts a session on this machine.
 * DONE's wrap is not reached by the twelve sign-off bench runs; it runs as
   `+test=done_wrap` in scripts/signoff.sh (536 s) and passed there.
-* The flow from synthesis takes about 3 h 45 min on this machine (R1),
-  and took over eight hours on the lost one; a release from an empty
-  build folder needs a session that keeps its build folder, or two.
+* The flow from synthesis took about 3 h 45 min on R1's machine and 3 h on
+  R2's; on the present one its stages take 2.1 times R2's (R3), about 6.5
+  hours, and the whole `make signoff` of both levels 9 to 10 hours, so a
+  release from an empty build folder needs a session that keeps its build
+  folder, or two.
 * The delay cells of the first round's window step in front of four
   macros drove their clock pins at 60 to 69.4 ps of slew at TT (sign-off
   judges register clock pins only); the second round replaced them, and
   no macro clock pin is over 55 ps on its estimates.
 * The grid stage still builds a VDD strap of M8 over each VSS feed row;
   the repair stage moves them (runs/closure.rst section 11).
-* CI takes about 27 minutes (1,645 s on the last landing) against an aim
-  of 20; the flow through placement sets it.
+* CI passed in 916 s on the last landing, inside the aim of 20 minutes,
+  and in 1,858 s here on 22795a5 with R3's synthesis and placement
+  running beside it; the flow through placement sets its time.
 * The locked limits plan 100,000 cells, twice the 50,000 of the
   requirements, so signoff's size bar lies at 150,000 synthesized cells.
   At the requirements' figure it would lie at 75,000, which the 66,020
@@ -191,7 +207,12 @@ ECO level's function checks added, a clean clone of 5174eb5 passed
 (`ci: 9 passed, 0 failed`) in 14 minutes here with the flow on 4 threads
 while an ECO route ran beside it; the function checks of both levels,
 on 6 and 5 cores, ended 3 minutes in, well inside the flow's 12, so the
-ECO level adds no time to CI on a machine of this size.
+ECO level adds no time to CI on a machine of this size. With the flow's
+stages pinned at 8 threads, CI gives the function checks the other cores
+(7 here); a clean clone of 22795a5 passed (`ci: 9 passed, 0 failed`) in
+1,858 s on the present machine, whose cores are slower, with `make
+signoff` of run R3 on the same cores for its first 31 minutes: the flow
+through placement took 1,662 s of it.
 
 The whole build and sign-off of both levels is one command:
 
@@ -229,12 +250,14 @@ sign-off's extraction and repair in 13 minutes, a first scratch route of
 more attempts of 3 to 13 minutes each, and 12 minutes of extraction and
 timing of the result), its second round 40 minutes (run E12), and fill
 and GDS 1.6 minutes. The whole sign-off run W7 took 41 minutes (14.5 GB)
-on 10 cores. On the present machine, run R1 of the same flow took 2.3
+on 10 cores. On the machine of release 1.0, run R1 of the same flow took 2.3
 minutes of synthesis, 10 of floorplan, grid and placement, 8.6 of the tree
 stage, 19 of global route, 88 of detailed route (12 threads, 36.8 GB), 50
 of the repair stage, 23 of its second round and 1.2 of the final stage;
 the whole sign-off run W9 took 24 minutes on 8 cores and the project's own
 checks 25 more.
+On the present machine the same stages take 2.1 times R2's time (run R3,
+runs/eco_frame_count.rst section 10).
 
 ## Layout of the repository
 
