@@ -445,3 +445,13 @@ v1.0 flow takes about 6.5 hours here, and the whole ``make signoff`` with
 the ECO and both sign-off runs 9 to 10 hours, more than one session can
 hold. R3 therefore could not end in this session, and release 1.1 was not
 made; see the end of this section for where R3 stopped.
+
+The detailed route of R3 (12 threads) left 19,049, 2,784, 1,911, 95, 11
+and 8 violations after its iterations 0 to 5, each count that of D4, in
+iterations of 68, about 60, about 50, about 28, about 18 and about 3
+minutes, and none after iteration 6: 16,479 s in all, at a peak of 37.2
+GB, as D4 (D4 took 14,811 s on the machine of the second pass). R3 was
+then stopped with the session in the first step of the repair stage. A
+stopped stage leaves no database, so R3's build folder holds the stages
+up to the detailed route; it lies outside the checkout, and it is not
+known whether a later session gets it back. No stage of the ECO ran in R3.

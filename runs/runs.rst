@@ -87,6 +87,7 @@ X2     31e2916    3   ECO route         -113.3    -          +1.5   -         0 
 F13    31e2916    3   ECO final, GDS    -         -          -      -         -       65,419
 X3     64a92db    3   ECO stage         +5.5      -          +2.5   -         -       65,419
 X4     64a92db    3   ECO route         -         -          -      -         17      65,419
+R3     22795a5    3   detailed route    -53.5     -527       10.0   0         0       65,419
 =====  =========  ==  ================  ========  =========  =====  ========  ======  ======================
 
 The records of the runs are:
@@ -177,3 +178,9 @@ The records of the runs are:
   stage's estimates. X4 was stopped by the machine's shutdown in its
   eighth attempt; its DRC column is the router's count of markers at the
   stage's nets after the seventh, and it has no timing.
+  R3 is ``make signoff NUM_THREADS=8`` in a clean clone of 22795a5 with an
+  empty build folder on a new machine (``eco_frame_count.rst`` section
+  10). Its slack and hold columns are those of its global route, which
+  equal G8's, and its DRC column the violations after the detailed
+  route's last iteration, as D4's; the session's end stopped it in the
+  first step of the repair stage.
