@@ -42,7 +42,7 @@ FC_RTL         := $(shell python3 -c 'import json; print(" ".join(json.load(open
 FC_SYNTH_HASH  := $(call hash_of,flow/synth.tcl,$(FC_SOURCE_HASH) $(FC_RTL) $(CLOCK_PERIOD_PS))
 FC_CONES_HASH  := $(call hash_of,$(FC_DIR)/cones.py,)
 FC_STAGE_HASH  := $(call hash_of,$(FC_DIR)/stage.tcl $(FC_DIR)/spef_mix.py flow/common.tcl flow/clock.tcl flow/scan.tcl $(SDC_FILE),$(STAGE_THREADS))
-FC_ROUTE_HASH  := $(call hash_of,flow/common.tcl flow/clock.tcl flow/eco.tcl $(FC_DIR)/unblock.tcl $(SDC_FILE),$(STAGE_THREADS))
+FC_ROUTE_HASH  := $(call hash_of,flow/common.tcl flow/clock.tcl flow/eco.tcl $(FC_DIR)/route.tcl $(FC_DIR)/unblock.tcl $(SDC_FILE),$(STAGE_THREADS))
 FC_FINAL_HASH  := $(call hash_of,flow/common.tcl flow/final.tcl flow/gds.sh,$(STAGE_THREADS))
 FC_LOGS        := $(FC_BUILD)/logs
 
@@ -101,20 +101,21 @@ $(FC_BUILD)/eco_full.def: $(FC_BUILD)/patch.tcl $(FC_BUILD)/stage.stamp
 # Routing of the changed nets, fill and GDS
 # ==========================================================================
 
-# The repair stage's route, check and finish steps, in this folder. The
+# The repair stage's route, check and finish steps, in this folder (the
+# route step through route.tcl, which holds the patches of nearby wires). The
 # ECO's nets lie denser than a repair round's, so the route and check pair
 # may repeat seven times.
 $(FC_BUILD)/route.stamp: FORCE
 	$(call fc_stamp,$(FC_ROUTE_HASH))
 
 fc_attempt = sh -c 'if [ -e $(FC_BUILD)/eco_retry ]; then \
-	    env FLOW_BUILD=$(FC_BUILD) ECO_STEP=route ECO_ATTEMPT=$(1) $(OPENROAD) flow/eco.tcl && \
+	    env FLOW_BUILD=$(FC_BUILD) ECO_STEP=route ECO_ATTEMPT=$(1) $(OPENROAD) $(FC_DIR)/route.tcl && \
 	    env FLOW_BUILD=$(FC_BUILD) ECO_STEP=check ECO_ATTEMPT=$(1) $(OPENROAD) flow/eco.tcl; \
 	    else echo "eco: attempt $(1) not needed"; fi'
 
 $(FC_BUILD)/6_4_eco.odb: $(FC_BUILD)/eco_full.def $(FC_BUILD)/route.stamp
 	@rm -f $(FC_BUILD)/eco_retry $(FC_BUILD)/eco_nets_added.txt $(FC_BUILD)/eco_routed.def
-	$(call fc_run,env FLOW_BUILD=$(FC_BUILD) ECO_STEP=route ECO_ATTEMPT=1 $(OPENROAD) flow/eco.tcl,6_2_route1)
+	$(call fc_run,env FLOW_BUILD=$(FC_BUILD) ECO_STEP=route ECO_ATTEMPT=1 $(OPENROAD) $(FC_DIR)/route.tcl,6_2_route1)
 	$(call fc_run,env FLOW_BUILD=$(FC_BUILD) ECO_STEP=check ECO_ATTEMPT=1 $(OPENROAD) flow/eco.tcl,6_2_check1)
 	$(call fc_run,$(call fc_attempt,2),6_2_attempt2)
 	$(call fc_run,$(call fc_attempt,3),6_2_attempt3)
