@@ -451,7 +451,104 @@ and 8 violations after its iterations 0 to 5, each count that of D4, in
 iterations of 68, about 60, about 50, about 28, about 18 and about 3
 minutes, and none after iteration 6: 16,479 s in all, at a peak of 37.2
 GB, as D4 (D4 took 14,811 s on the machine of the second pass). R3 was
-then stopped with the session in the first step of the repair stage. A
-stopped stage leaves no database, so R3's build folder holds the stages
+then stopped with the session in the first route attempt of the repair
+stage, after its repair step (720 s) had ended. A stopped stage leaves
+no database, so R3's build folder holds the stages
 up to the detailed route; it lies outside the checkout, and it is not
 known whether a later session gets it back. No stage of the ECO ran in R3.
+
+11. R3 continued; trial X5 and the patches of held wires
+=========================================================
+
+The machine and R3's build folder were back in the next session. R3's
+clean clone was brought to e7e6f54, whose flow and ECO files are those
+of 22795a5 (only records had changed), and ``make signoff
+NUM_THREADS=8`` was started again in it: every stamp matched, and make
+went on from the repair stage, whose stopped run had left no database.
+The synthesis of the patched copy (297 s) was run by ``make eco-synth``
+in the same clone beside the repair stage, to save its time; ``make
+signoff`` then found its stamp matched.
+
+The v1.0 stages of R3 on this machine:
+
+==================================  ============  ===========
+Step                                R3 (s)        Peak (GB)
+==================================  ============  ===========
+Repair round 1, repair              645           3.2
+Round 1, route and check 1          1,264 + 547   19.4
+Round 1, attempts 2 to 5            876, 604,     8.8
+                                    433, 211
+Round 1, finish                     766           3.1
+Round 2, repair                     370           4.1
+Round 2, route and check 1          534 + 336     9.5
+Round 2, attempt 2                  403           8.4
+Round 2, finish                     714           3.0
+Final, GDS and picture              24, 39, 79    1.8
+==================================  ============  ===========
+
+The router's check counted 42, 12, 15, 2 and 0 markers at the first
+round's nets and 3 and 0 at the second's. The final picture of R3 is
+byte-identical to ``runs/img/final.png`` (F11's), so R3 rebuilt the v1.0
+database from an empty build folder. The cone patch took 786 s and the
+ECO stage (X6) 1,335 s, its sign-off extraction of the v1.0 final
+database included: 828 cells, 53 of them flops, 43 added by repair, as
+in X3; 4,056 routing obstructions beside the clock nets with the tree's
+rule, where X3 had put 9,538 beside every clock net; 1,233 nets to route;
+``clk`` chains of 1,215 to 1,242 flops (2.22% apart).
+
+Trial X5
+--------
+
+To see early how the route of 22795a5 behaves, the stage and the route
+were run beside R3 as a trial on R3's detailed route (``6_2_drt.odb``,
+not the v1.0 final database, so without the repair rounds' cells), in a
+folder of their own, with the extraction that R3's repair step had made
+of that database. The stage (727 s on 6 threads) added 800 cells and put
+3,720 obstructions; its setup (-28.1 ps) and hold at FF (-0.4 ps) are
+those of a database that the v1.0 repair rounds had not yet repaired,
+and only its route was of interest. Attempt by attempt:
+
+==========  ===========  ===================  ===========  ===============
+Attempt     Nets routed  Scratch route's      Markers at   Between other
+                         violations left      stage nets   nets
+==========  ===========  ===================  ===========  ===============
+1           1,203        283                  483          53
+2           439          17                   187          40
+==========  ===========  ===================  ===========  ===============
+
+The trial was stopped in its third attempt, once the cause below was
+found. In attempt 1 the scratch route itself ended at 283 violations
+after its twelve iterations, 267 of them at x 180 to 240 um and y 0 to
+40 um, where most of the stage's new cells lie (95 of them in the 10 um
+bin at x 180 um, y 20 um, whose cells then fill 66% of its area). In attempt 2 the
+scratch route left 17, yet the check of the spliced block found 187.
+
+The cause: the scratch session holds the wires of untouched nets near
+the changed ones as special wiring (``hold_net`` of the repair stage).
+It walks each wire's paths, and the router's rectangle patches (DEF
+``RECT``; 136,015 of them on 60,478 nets of that database) are not
+paths, so the held copy lost them. New wires were routed at end-of-line
+and corner spacing against patches that the scratch session did not see,
+and the check of the spliced block, which reads them, found the markers;
+the next attempt then routed the v1.0 net again. Of the 227 markers
+between two nets in attempt 2's check, 190 lay within 60 nm of a patch of
+one of their nets, 73 of them end-of-line keep-out on M4. The repair
+rounds of v1.0 route far fewer nets, and their attempts converged all
+the same.
+
+Since the v1.0 scripts stay as they are, the ECO's route step now runs
+through ``eco/frame_count/route.tcl`` (021afc6): it runs the repair
+stage's script with ``hold_net`` changed for the ECO only, so that a held
+net also keeps its patches in the window, read from the DEF that the
+scratch session reads. A test of the step with the route itself replaced
+by a stub, on X5's stage, held 38,988 patches beside 20,929 nets, among
+them the patch of the case above; its first version stopped, as it
+should, on a ``TAPER`` patch line that it did not parse.
+
+R3's ``make signoff`` was stopped when the stage had ended and the old
+route step had begun, and started again in the clone brought to 021afc6:
+the stage's stamp matched and the route of the changed nets began anew
+with the patches held (44,142 beside 24,489 nets in attempt 1). The old
+route step ran on for six minutes beside the new one in the same folder,
+until it was stopped; in that time it writes only the attempt's net list
+and the scratch report, both of which the new step wrote again after it.

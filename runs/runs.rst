@@ -87,7 +87,9 @@ X2     31e2916    3   ECO route         -113.3    -          +1.5   -         0 
 F13    31e2916    3   ECO final, GDS    -         -          -      -         -       65,419
 X3     64a92db    3   ECO stage         +5.5      -          +2.5   -         -       65,419
 X4     64a92db    3   ECO route         -         -          -      -         17      65,419
-R3     22795a5    3   detailed route    -53.5     -527       10.0   0         0       65,419
+R3     22795a5    3   v1.0 final        -53.5     -527       10.0   0         0       65,419
+X5     22795a5    3   ECO route, stop   -28.1     -          -0.4   -         187     65,419
+X6     22795a5    3   ECO stage         +5.5      -          +2.5   -         -       65,419
 =====  =========  ==  ================  ========  =========  =====  ========  ======  ======================
 
 The records of the runs are:
@@ -182,5 +184,14 @@ The records of the runs are:
   empty build folder on a new machine (``eco_frame_count.rst`` section
   10). Its slack and hold columns are those of its global route, which
   equal G8's, and its DRC column the violations after the detailed
-  route's last iteration, as D4's; the session's end stopped it in the
-  first step of the repair stage.
+  route's last iteration, as D4's. The session's end stopped it in the
+  first route attempt of the repair stage; the next session went on from
+  the repair stage to the v1.0 final database, whose picture is
+  byte-identical to F11's (``eco_frame_count.rst`` section 11).
+  X5 is a trial of the ECO stage and route of 22795a5 on R3's detailed
+  route (not the v1.0 final database), stopped in its third attempt once
+  the cause of its markers was found; its slack and hold are its stage's
+  estimates on a database that the v1.0 repair rounds had not yet
+  repaired, and its DRC column the markers at the stage's nets after the
+  second attempt. X6 is the ECO stage in R3 (same figures as X3), whose
+  route then ran with the fix of 021afc6.
