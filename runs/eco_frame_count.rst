@@ -552,3 +552,46 @@ with the patches held (44,142 beside 24,489 nets in attempt 1). The old
 route step ran on for six minutes beside the new one in the same folder,
 until it was stopped; in that time it writes only the attempt's net list
 and the scratch report, both of which the new step wrote again after it.
+
+12. Route X7 with the patches held, final F14
+=============================================
+
+In R3, the route of the changed nets through ``route.tcl`` (021afc6) on
+the stage X6 counted these markers at the stage's nets in the router's
+check of the spliced block, attempt by attempt, with the scratch route's
+own violations left in brackets:
+
+==========  ===========  ===========  ===============  ===========
+Attempt     Nets routed  Markers      Between other    Time (s),
+                                      nets             route+check
+==========  ===========  ===========  ===============  ===========
+1           1,233        105 (96)     55               2,244 + 554
+2           142          4 (0)        46               1,323
+3           8            9 (0)        23               423
+4           11           2 (0)        34               498
+5           4            1 (0)        14               226
+6, 7, 8     2            1 (0)        8                163, 154, 156
+==========  ===========  ===========  ===============  ===========
+
+With the patches held, the markers of attempt 1 were the scratch route's
+own (M2 shorts in the dense corner of section 11) and fell to 4 in one
+attempt, where X4 had needed five to reach 17 and X5 had kept 187 after
+two. One marker stayed from attempt 5 to 8: corner spacing on M3, 18 by
+8 nm at x 175.55 um, y 9.62 um, between the new net
+``eco_fc_isolate_net_85`` and the v1.0 net ``_001489_``, whose wires the
+scratch session routes identically each time with no violation of its
+own. The stage has eight attempts, so the finish step (912 s) built the
+database with it, and fill and GDS (F14) followed.
+
+The finish step's report, at sign-off's extraction of the routed ECO:
+828 cells added, 130 removed, 1,300 nets rerouted; setup at SS -58.6 ps
+on ``u_cdc.access_addr[2]`` to ``u_ctrl.resp_error`` through eleven
+copied cells (the stage's estimates had put it above +5.5 ps: the routed
+wires of the new nets, around the dense corner, are longer than the
+placement estimates, and ``eco_fc_328``, an AND5x1, takes 160.9 ps);
+hold at FF -1.2, -0.9, -0.4 and -0.3 ps on four endpoints, three of
+them new read-path registers of ``u_ctrl``, and +5.9 ps at SS. The clk
+scan chains are those of X6.
+
+``make signoff`` then ran ``scripts/signoff.sh`` on both levels (W13).
+The picture of F14 is ``runs/img/final_frame_count_f14.png``.

@@ -90,6 +90,8 @@ X4     64a92db    3   ECO route         -         -          -      -         17
 R3     22795a5    3   v1.0 final        -53.5     -527       10.0   0         0       65,419
 X5     22795a5    3   ECO route, stop   -28.1     -          -0.4   -         187     65,419
 X6     22795a5    3   ECO stage         +5.5      -          +2.5   -         -       65,419
+X7     021afc6    3   ECO route         -58.6     -          -1.2   -         1       65,419
+F14    021afc6    3   ECO final, GDS    -         -          -      -         -       65,419
 =====  =========  ==  ================  ========  =========  =====  ========  ======  ======================
 
 The records of the runs are:
@@ -195,3 +197,7 @@ The records of the runs are:
   repaired, and its DRC column the markers at the stage's nets after the
   second attempt. X6 is the ECO stage in R3 (same figures as X3), whose
   route then ran with the fix of 021afc6.
+  X7 is that route (``eco_frame_count.rst`` section 12): its slack and
+  hold are the finish step's, at sign-off's extraction of the routed ECO,
+  and its DRC column the marker at the stage's nets left by the router's
+  check after its eighth attempt. F14 is its fill and GDS, in R3.

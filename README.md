@@ -31,24 +31,22 @@ Release 1.1 adds FRAME_COUNT at 0x018 (doc/interface.rst section 3.6) as
 an ECO on the v1.0 database: patches in eco/frame_count/ applied to a copy
 of the sources, and a scripted stage on the v1.0 routed database
 (`make eco-final`). Its function checks pass at the ECO level (bench,
-coverage, mutants, in CI too). The first version of the stage was routed
-and signed off as F13 and W12, which ended `SIGNOFF FAIL` (setup -113.3
-ps, 41 slew pins, 34 routing markers and 16 LVS shorts where new flops sat
-under v1.0 wires; [runs/signoff_w12.txt](runs/signoff_w12.txt)). The
-second version of the stage (run X3, 64a92db) met setup, hold and slew on
-its estimates on the v1.0 database, but the route of its nets (X4) did
-not converge in seven attempts, because the routing room that the stage
-kept beside v1.0 clock leaves lay over v1.0 signal wires; the machine was
-shut down in the eighth. The fix (room only beside the tree's root nets,
-22795a5) has not been run. The misses stand in signoff/pending under
+coverage, mutants, in CI too). Run R3, `make signoff` in a clean clone
+with an empty build folder, rebuilt the v1.0 database over two sessions
+(its final picture is byte-identical to F11's) and then the ECO: the stage
+(X6) met setup, hold and slew on its estimates, and the route of its
+nets (X7), whose scratch session now also holds the patches of nearby
+v1.0 wires (021afc6), came down to one marker at its nets (corner
+spacing on M3) in eight attempts. At sign-off's extraction of the routed
+ECO (F14), setup at SS misses by 58.6 ps on the read path from
+`u_cdc.access_addr[2]` to `u_ctrl.resp_error`, and hold at FF by 1.2 ps
+on four endpoints; the stage's estimates of the new wires were short.
+The sign-off run of both levels that `make signoff` started (W13) did not
+end in this session. The misses stand in signoff/pending under
 `sru_frame_count:`, and [runs/eco_frame_count.rst](runs/eco_frame_count.rst)
-gives the causes, the trials and the runs (sections 6 to 10). The release
-needs one `make signoff` from a clean checkout with an empty build folder;
-that run (R3, at 22795a5) was started on a new machine whose stages take
-2.1 times as long as the last one's, so it needs 9 to 10 hours and could
-not end in one session (section 10 of that record gives where it
-stopped). These figures are of the runs named; the paragraph is of commit
-9930b83 and later.
+gives the causes, the trials and the runs (sections 6 to 12). These
+figures are of the runs named; the paragraph is of commit 021afc6 and
+later.
 
 **Released as v1.0 (commit 2736c52, annotated tag `v1.0`).** `make signoff
 NUM_THREADS=8` in a clean clone of that commit, on the build folder that
@@ -135,21 +133,24 @@ Closed at this commit:
 
 Open:
 
-* Release 1.1 is not signed off: on the routed ECO of the first stage
-  (F13), setup misses by 113.3 ps, 41 pins on scan-enable nets and the
-  nets that the cones read are over the slew limit, new flops short v1.0
-  M2 wires (routing and LVS), and the clock check finds the west stream's
-  port registers at 30.2 ps from the mean arrival (runs/eco_frame_count.rst
-  sections 6 and 7). The scan flush, bus table and views of the ECO level
-  were not run to their end. The second stage (X3) is clean on its
-  estimates; its route (X4) did not converge and its fix is not yet run
-  (sections 8 and 9). The misses stand in signoff/pending under
-  `sru_frame_count:`.
+* Release 1.1 is not signed off. On the routed ECO of the first stage
+  (F13, W12), setup missed by 113.3 ps, with slew, routing and LVS misses
+  where new flops sat under v1.0 wires (runs/eco_frame_count.rst sections
+  6 and 7). On the routed ECO of the second stage (F14, in R3), setup at
+  SS misses by 58.6 ps and hold at FF by 1.2 ps at sign-off's extraction,
+  and the router's check leaves one corner-spacing marker on M3 between a
+  new net and a v1.0 net (sections 11 and 12). A repair round on the
+  routed ECO at sign-off's extraction, as the v1.0 flow's second round
+  does, is the next step and has not been written. The sign-off run W13
+  of F14 did not end in this session. The misses stand in signoff/pending
+  under `sru_frame_count:`.
 * Findings 1 and 2 of the review of v1.0 are fixed (pinned stage threads,
   run excerpts with relative paths); finding 3, one `make signoff` from
-  an empty build folder with each stage's time, is not met: R3 has
-  recorded the times of the stages that it ran (runs/eco_frame_count.rst
-  section 10), but the whole command outlasts a session on this machine.
+  an empty build folder with each stage's time, is not met: R3 ran over two
+  sessions, with its stopped repair stage run again and its ECO route
+  restarted once with a fix, and its stage times are recorded
+  (runs/eco_frame_count.rst sections 10 to 12); the whole command
+  outlasts a session on this machine.
 * DONE's wrap is not reached by the twelve sign-off bench runs; it runs as
   `+test=done_wrap` in scripts/signoff.sh (536 s) and passed there.
 * The flow from synthesis took about 3 h 45 min on R1's machine and 3 h on
@@ -163,9 +164,11 @@ Open:
   no macro clock pin is over 55 ps on its estimates.
 * The grid stage still builds a VDD strap of M8 over each VSS feed row;
   the repair stage moves them (runs/closure.rst section 11).
-* CI passed in 916 s on the last landing, inside the aim of 20 minutes,
-  and in 1,858 s here on 22795a5 with R3's synthesis and placement
-  running beside it; the flow through placement sets its time.
+* CI (`bash .ci/run` in a clean clone with an empty HOME) passed in
+  1,849 s on this machine on 021afc6, with R3's ECO route running beside
+  it, and in 916 s on the landing before last on another machine; the
+  flow through placement (1,641 s here) sets its time, above the aim of
+  20 minutes on this machine.
 * The locked limits plan 100,000 cells, twice the 50,000 of the
   requirements, so signoff's size bar lies at 150,000 synthesized cells.
   At the requirements' figure it would lie at 75,000, which the 66,020
