@@ -593,5 +593,29 @@ hold at FF -1.2, -0.9, -0.4 and -0.3 ps on four endpoints, three of
 them new read-path registers of ``u_ctrl``, and +5.9 ps at SS. The clk
 scan chains are those of X6.
 
-``make signoff`` then ran ``scripts/signoff.sh`` on both levels (W13).
+``make signoff`` then ran ``scripts/signoff.sh`` on both levels (W13),
+which the session's end stopped before it ended; the project's own checks
+of the ECO level (they follow the sign-off runs) did not run. The ECO
+level's checks that had ended by then, 25 of them, read from its log:
+
+* pass: lock, design, size, structure, crossings, frozen (7 of 7 items),
+  bench, coverage, equiv, grid, placement, power, parasitics, corners,
+  IR, macros, rtl, constrained, exceptions, sdc and gatesim;
+* LVS and electrical: every item of the design passed, and each failed
+  only because its pending row no longer fails (``remove the row``); the
+  rows were removed;
+* slack (open): setup at SS -58.6 ps on 1 of 21,875 endpoints, the path of
+  the finish step's report; hold at FF -1.2 ps on 4 endpoints, 2.8 ps in
+  all, in both modes;
+* clocks (fail, a new miss): clock slew at TT 200.8 ps on 31 of 9,866
+  register clock pins (60 ps allowed), worst at ``u_ctrl.ctrl_rdata[17]``
+  on the v1.0 leaf net ``clknet_leaf_48_clk_regs`` (a BUFx8 with 21
+  sinks, 5 of them new or changed read-path registers). The stage hangs
+  new flops on leaves whose arrival lies near the mean, and the routed
+  wires of those leaves have not been read yet.
+
+Routing, antenna, DRC, clocks of the other items, mutants and the rest had
+not ended. Of the v1.0 level's run on R3's final database, the 22 checks
+that had ended by then all passed, slack, clocks, electrical, routing,
+LVS, IR and gatesim among them.
 The picture of F14 is ``runs/img/final_frame_count_f14.png``.

@@ -92,6 +92,7 @@ X5     22795a5    3   ECO route, stop   -28.1     -          -0.4   -         18
 X6     22795a5    3   ECO stage         +5.5      -          +2.5   -         -       65,419
 X7     021afc6    3   ECO route         -58.6     -          -1.2   -         1       65,419
 F14    021afc6    3   ECO final, GDS    -         -          -      -         -       65,419
+W13    021afc6    3   sign-off, stop    -58.6     -58.6      -1.2   -         -       65,419
 =====  =========  ==  ================  ========  =========  =====  ========  ======  ======================
 
 The records of the runs are:
@@ -201,3 +202,7 @@ The records of the runs are:
   hold are the finish step's, at sign-off's extraction of the routed ECO,
   and its DRC column the marker at the stage's nets left by the router's
   check after its eighth attempt. F14 is its fill and GDS, in R3.
+  W13 is the whole sign-off run of both levels that R3's ``make signoff``
+  started on F14 and the v1.0 final database; the session's end stopped
+  it, and its figures are those of the ECO level's checks that had ended
+  (``eco_frame_count.rst`` section 12).

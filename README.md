@@ -41,6 +41,9 @@ spacing on M3) in eight attempts. At sign-off's extraction of the routed
 ECO (F14), setup at SS misses by 58.6 ps on the read path from
 `u_cdc.access_addr[2]` to `u_ctrl.resp_error`, and hold at FF by 1.2 ps
 on four endpoints; the stage's estimates of the new wires were short.
+Sign-off also finds clock slew of 200.8 ps at TT (60 ps allowed) on 31
+register clock pins of v1.0 leaves that new flops hang on, while LVS,
+electrical, frozen classes, IR and gatesim pass at the ECO level.
 The sign-off run of both levels that `make signoff` started (W13) did not
 end in this session. The misses stand in signoff/pending under
 `sru_frame_count:`, and [runs/eco_frame_count.rst](runs/eco_frame_count.rst)
@@ -138,8 +141,10 @@ Open:
   where new flops sat under v1.0 wires (runs/eco_frame_count.rst sections
   6 and 7). On the routed ECO of the second stage (F14, in R3), setup at
   SS misses by 58.6 ps and hold at FF by 1.2 ps at sign-off's extraction,
-  and the router's check leaves one corner-spacing marker on M3 between a
-  new net and a v1.0 net (sections 11 and 12). A repair round on the
+  the router's check leaves one corner-spacing marker on M3 between a
+  new net and a v1.0 net, and sign-off finds clock slew of 200.8 ps at TT
+  on 31 register clock pins of v1.0 leaves that new flops hang on
+  (sections 11 and 12). A repair round on the
   routed ECO at sign-off's extraction, as the v1.0 flow's second round
   does, is the next step and has not been written. The sign-off run W13
   of F14 did not end in this session. The misses stand in signoff/pending
