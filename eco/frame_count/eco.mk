@@ -10,6 +10,7 @@ FC_DIR     := eco/frame_count
 FC_OUT     := build/frame_count
 FC_SRC     := $(FC_OUT)/src
 FC_BUILD   := $(FC_OUT)/flow
+FC_REPAIR  := $(FC_OUT)/repair
 FC_PATCHES := $(sort $(wildcard $(FC_DIR)/*.patch))
 FC_COPIED  := $(sort $(wildcard rtl/*.sv rtl/sram/*.v tb/*.sv model/*.py) $(RTL))
 
@@ -43,16 +44,18 @@ FC_SYNTH_HASH  := $(call hash_of,flow/synth.tcl,$(FC_SOURCE_HASH) $(FC_RTL) $(CL
 FC_CONES_HASH  := $(call hash_of,$(FC_DIR)/cones.py,)
 FC_STAGE_HASH  := $(call hash_of,$(FC_DIR)/stage.tcl $(FC_DIR)/spef_mix.py flow/common.tcl flow/clock.tcl flow/scan.tcl $(SDC_FILE),$(STAGE_THREADS))
 FC_ROUTE_HASH  := $(call hash_of,flow/common.tcl flow/clock.tcl flow/eco.tcl $(FC_DIR)/route.tcl $(FC_DIR)/unblock.tcl $(SDC_FILE),$(STAGE_THREADS))
+FC_REPAIR_HASH := $(call hash_of,flow/common.tcl flow/clock.tcl flow/eco.tcl flow/eco_round2.tcl $(FC_DIR)/repair.tcl $(FC_DIR)/stage.tcl $(FC_DIR)/route.tcl $(FC_DIR)/unblock.tcl $(SDC_FILE),$(STAGE_THREADS))
 FC_FINAL_HASH  := $(call hash_of,flow/common.tcl flow/final.tcl flow/gds.sh,$(STAGE_THREADS))
 FC_LOGS        := $(FC_BUILD)/logs
 
-.PHONY: eco-synth eco-patch eco-stage eco-route eco-final
+.PHONY: eco-synth eco-patch eco-stage eco-route eco-repair eco-final
 
 eco-synth: $(FC_BUILD)/1_synth.v
 eco-patch: $(FC_BUILD)/patch.tcl
 eco-stage: $(FC_BUILD)/eco_full.def
 eco-route: $(FC_BUILD)/6_4_eco.odb
-eco-final: $(FC_BUILD)/6_final.gds
+eco-repair: $(FC_REPAIR)/6_4_eco.odb
+eco-final: $(FC_REPAIR)/6_final.gds
 
 define fc_stamp
 	@mkdir -p $(FC_BUILD) $(FC_LOGS)
@@ -127,13 +130,53 @@ $(FC_BUILD)/6_4_eco.odb: $(FC_BUILD)/eco_full.def $(FC_BUILD)/route.stamp
 	$(call fc_run,env FLOW_BUILD=$(FC_BUILD) ECO_STEP=finish $(OPENROAD) flow/eco.tcl,6_2_finish)
 	$(call fc_run,env FLOW_BUILD=$(FC_BUILD) $(OPENROAD) $(FC_DIR)/unblock.tcl,6_2_unblock)
 
-$(FC_BUILD)/6_final.stamp: FORCE
-	$(call fc_stamp,$(FC_FINAL_HASH))
+# ==========================================================================
+# Repair round on the routed ECO
+# ==========================================================================
+
+# repair.tcl repairs the routed ECO at sign-off's extraction of it, as the
+# v1.0 repair stage's second round does, in a folder of its own, where the
+# route (route.tcl), check and finish steps and the removal of the
+# obstructions then run. The final step follows in that folder.
+$(FC_REPAIR)/repair.stamp: FORCE
+	@mkdir -p $(FC_REPAIR)
+	@echo $(FC_REPAIR_HASH) | cmp -s - $@ || echo $(FC_REPAIR_HASH) > $@
+
+fc_repair_attempt = sh -c 'if [ -e $(FC_REPAIR)/eco_retry ]; then \
+	    env FLOW_BUILD=$(FC_REPAIR) ECO_STEP=route ECO_ATTEMPT=$(1) $(OPENROAD) $(FC_DIR)/route.tcl && \
+	    env FLOW_BUILD=$(FC_REPAIR) ECO_STEP=check ECO_ATTEMPT=$(1) $(OPENROAD) flow/eco.tcl; \
+	    else echo "eco: attempt $(1) not needed"; fi'
+
+FC_REPAIR_LOGS := $(FC_REPAIR)/logs
+define fc_repair_run
+	@mkdir -p $(FC_REPAIR_LOGS)
+	@echo "$(2): $(1)"
+	@/usr/bin/time -f "%e s elapsed, %M kB peak" -o $(FC_REPAIR_LOGS)/$(2).time $(1) > $(FC_REPAIR_LOGS)/$(2).log 2>&1 \
+	    || (tail -n 30 $(FC_REPAIR_LOGS)/$(2).log; exit 1)
+	@cat $(FC_REPAIR_LOGS)/$(2).time
+endef
+
+$(FC_REPAIR)/6_4_eco.odb: $(FC_BUILD)/6_4_eco.odb $(BUILD)/6_final.gds $(FC_REPAIR)/repair.stamp
+	@find $(FC_REPAIR) -mindepth 1 -maxdepth 1 ! -name repair.stamp -exec rm -rf {} +
+	$(call fc_repair_run,env FLOW_BUILD=$(FC_REPAIR) FC_INPUT=$(FC_BUILD) FC_BASE_NETLIST=$(BUILD)/6_final.v \
+	    $(OPENROAD) $(FC_DIR)/repair.tcl,6_5_repair)
+	$(call fc_repair_run,env FLOW_BUILD=$(FC_REPAIR) ECO_STEP=route ECO_ATTEMPT=1 $(OPENROAD) $(FC_DIR)/route.tcl,6_5_route1)
+	$(call fc_repair_run,env FLOW_BUILD=$(FC_REPAIR) ECO_STEP=check ECO_ATTEMPT=1 $(OPENROAD) flow/eco.tcl,6_5_check1)
+	$(call fc_repair_run,$(call fc_repair_attempt,2),6_5_attempt2)
+	$(call fc_repair_run,$(call fc_repair_attempt,3),6_5_attempt3)
+	$(call fc_repair_run,$(call fc_repair_attempt,4),6_5_attempt4)
+	$(call fc_repair_run,$(call fc_repair_attempt,5),6_5_attempt5)
+	$(call fc_repair_run,env FLOW_BUILD=$(FC_REPAIR) ECO_STEP=finish $(OPENROAD) flow/eco.tcl,6_5_finish)
+	$(call fc_repair_run,env FLOW_BUILD=$(FC_REPAIR) $(OPENROAD) $(FC_DIR)/unblock.tcl,6_5_unblock)
+
+$(FC_REPAIR)/6_final.stamp: FORCE
+	@mkdir -p $(FC_REPAIR)
+	@echo $(FC_FINAL_HASH) | cmp -s - $@ || echo $(FC_FINAL_HASH) > $@
 
 # The v1.0 final step fills the free sites again and streams the GDS
-$(FC_BUILD)/6_final.gds: $(FC_BUILD)/6_4_eco.odb $(FC_BUILD)/6_final.stamp
-	$(call fc_run,env FLOW_BUILD=$(FC_BUILD) $(OPENROAD) flow/final.tcl,6_final)
-	$(call fc_run,env FLOW_BUILD=$(FC_BUILD) bash flow/gds.sh,6_final_gds)
-	$(call fc_run,env FLOW_BUILD=$(FC_BUILD) IMAGE_STAGE=6_final $(OPENROAD) flow/image.tcl,6_final_image)
+$(FC_REPAIR)/6_final.gds: $(FC_REPAIR)/6_4_eco.odb $(FC_REPAIR)/6_final.stamp
+	$(call fc_repair_run,env FLOW_BUILD=$(FC_REPAIR) $(OPENROAD) flow/final.tcl,6_final)
+	$(call fc_repair_run,env FLOW_BUILD=$(FC_REPAIR) bash flow/gds.sh,6_final_gds)
+	$(call fc_repair_run,env FLOW_BUILD=$(FC_REPAIR) IMAGE_STAGE=6_final $(OPENROAD) flow/image.tcl,6_final_image)
 
-signoff: $(FC_BUILD)/6_final.gds
+signoff: $(FC_REPAIR)/6_final.gds
