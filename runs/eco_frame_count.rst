@@ -619,3 +619,59 @@ not ended. Of the v1.0 level's run on R3's final database, the 22 checks
 that had ended by then all passed, slack, clocks, electrical, routing,
 LVS, IR and gatesim among them.
 The picture of F14 is ``runs/img/final_frame_count_f14.png``.
+
+13. Rebuild R4 and the repair round of the routed ECO
+======================================================
+
+The next session's machine brought back neither R3's build folder nor
+the main checkout's: both had been outside the checkout, and the new
+machine's ``/var/cache`` was empty. Its cores ran the flow at about the
+speed of R2's machine. Run R4 is ``make signoff NUM_THREADS=8`` in a
+clean clone of fb5b58b with an empty build folder, started at the
+session's first step. The synthesis of the patched copy was run beside
+it by ``make eco-synth`` in the same clone (155 s), as in R3.
+
+The repair round of the routed ECO (below) was written while R4 ran its
+first stages. R4's ``make`` was stopped when the global route had ended
+and the detailed route had begun (its process was less than a minute
+old), and started again in the clone brought to be0da63, which adds the
+round and changes only ECO files, the ECO's sign-off configuration and
+scripts/signoff.sh. Every stamp from synthesis to the global route
+matched, and ``make`` went on from the detailed route. The v1.0 flow of
+be0da63 is that of fb5b58b and 22795a5.
+
+Every v1.0 stage repeated R1 to R3: the detailed route left 19,049,
+2,784, 1,911, 95, 11 and 8 violations after its iterations 0 to 5, and
+none after the sixth; the first repair round's check counted 42, 12, 15,
+2 and 0 markers at its nets over five attempts, as E8; the second round
+needed two attempts, as E12; and the final picture is byte-identical to
+F11's (``runs/img/final.png``). The ECO's cone patch and stage gave X6's
+figures (828 cells after repair, 43 of them added by repair, 4,056
+obstructions, 1,233 nets to route), and the first attempt of its route
+counted 105 markers at its nets, as X7. The times of R4's stages on this
+machine:
+
+==================================  ============  ===========
+Stage                               R4 (s)        Peak (GB)
+==================================  ============  ===========
+Synthesis                           149           0.4
+Floorplan                           13            0.9
+Power grid                          95            1.6
+Placement                           624           1.6
+Clock tree                          537           2.1
+Global route                        1,169         3.5
+Detailed route (12 threads)         5,669         37.6
+Repair round 1: repair              357           3.2
+Repair round 1: route and check     606 + 250     19.5
+Repair round 1: attempts 2 to 5     424, 306, 222, 114  8.7
+Repair round 1: finish              407           3.1
+Repair round 2: repair              249           4.1
+Repair round 2: route and check     221 + 178     9.5
+Repair round 2: attempt 2           196           8.5
+Repair round 2: finish              448           3.0
+Final, GDS, picture                 19, 20, 36    1.8
+Patched copy: synthesis (beside)    155           0.4
+ECO: cone patch                     530           0.6
+ECO: stage                          733           4.6
+ECO: route and check, attempt 1     975 + 245     13.5
+==================================  ============  ===========

@@ -190,6 +190,53 @@ foreach inst [$block getInsts] {
     dict set nets_before [$inst getName] [cell_nets $inst]
 }
 
+# The v1.0 cells other than registers, and every v1.0 net, are marked, as
+# in the stage. Repair stops on a buffer in front of a marked cell's pin
+# (RSZ-3006), so an ECO net that a marked cell reads is marked as well.
+proc mark_v10 {} {
+    global block eco_cells v10_nets
+    set marked {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $eco_cells [$inst getName]] || [$inst isDoNotTouch]} continue
+        set master [$inst getMaster]
+        if {[$master isSequential] || [$master isFiller] || [string match TAPCELL* [$master getName]]} continue
+        $inst setDoNotTouch 1
+        lappend marked $inst
+    }
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net isDoNotTouch]} continue
+        set mark [expr {[dict exists $v10_nets [plain_name [$net getName]]] || [llength [$net getBTerms]]}]
+        if {!$mark} {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && [[$iterm getInst] isDoNotTouch]} {
+                    set mark 1
+                    break
+                }
+            }
+        }
+        if {$mark} {
+            $net setDoNotTouch 1
+            lappend marked $net
+        }
+    }
+    return $marked
+}
+
+proc unmark {marked} {
+    foreach object $marked {
+        $object setDoNotTouch 0
+    }
+}
+
+# Slew and load of the ECO's nets are repaired first, to 10% below
+# Liberty's limits, as in the v1.0 rounds. A resizer command must also run
+# before the odb edits of the taps below: without one, the resizer stopped
+# on them with EST-0104 (inconsistent parasitics state), as the v1.0
+# second round found for its own edits.
+set marked [mark_v10]
+repair_design -slew_margin 10 -max_utilization 80
+unmark $marked
+
 # ==========================================================================
 # Clock slew: taps
 # ==========================================================================
@@ -275,44 +322,6 @@ puts "repair: [llength $tap_cells] taps for [dict size $slew_moves] register clo
 # Setup: the ECO's paths
 # ==========================================================================
 
-# The v1.0 cells other than registers, and every v1.0 net, are marked, as
-# in the stage. Repair stops on a buffer in front of a marked cell's pin
-# (RSZ-3006), so an ECO net that a marked cell reads is marked as well.
-proc mark_v10 {} {
-    global block eco_cells v10_nets
-    set marked {}
-    foreach inst [$block getInsts] {
-        if {[dict exists $eco_cells [$inst getName]] || [$inst isDoNotTouch]} continue
-        set master [$inst getMaster]
-        if {[$master isSequential] || [$master isFiller] || [string match TAPCELL* [$master getName]]} continue
-        $inst setDoNotTouch 1
-        lappend marked $inst
-    }
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net isDoNotTouch]} continue
-        set mark [expr {[dict exists $v10_nets [plain_name [$net getName]]] || [llength [$net getBTerms]]}]
-        if {!$mark} {
-            foreach iterm [$net getITerms] {
-                if {[$iterm isInputSignal] && [[$iterm getInst] isDoNotTouch]} {
-                    set mark 1
-                    break
-                }
-            }
-        }
-        if {$mark} {
-            $net setDoNotTouch 1
-            lappend marked $net
-        }
-    }
-    return $marked
-}
-
-proc unmark {marked} {
-    foreach object $marked {
-        $object setDoNotTouch 0
-    }
-}
-
 # The capture clock pins of the endpoints of paths at SS within the
 # margin that pass through a cell of the ECO
 proc eco_endpoints {margin} {
@@ -366,7 +375,6 @@ if {[llength $setup_sinks]} {
     if {abs($before - $after - $setup_extra) > 1.0} {
         error "repair: the timer did not read the pin uncertainty ($before -> $after ps at [get_full_name $probe])"
     }
-    repair_design -slew_margin 10 -max_utilization 80
     repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 80 \
         -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 }
