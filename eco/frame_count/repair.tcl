@@ -69,7 +69,7 @@ foreach name {slack_figures slew_figures record_figures cell_state signal_net ce
     fc_proc $flow_dir/eco.tcl $name
 }
 foreach name {read_libraries_tt read_parasitics_tt tt_slew_ps clock_slew_over clock_slew_figure
-              iterms_middle add_tap clock_sinks_below widen_margins slvt_flavour same_footprint} {
+              iterms_middle add_tap clock_sinks_below slvt_flavour same_footprint} {
     fc_proc $flow_dir/eco_round2.tcl $name
 }
 set stage_script [file join [file dirname [file normalize [info script]]] stage.tcl]
@@ -415,6 +415,51 @@ record_figures sized
 # ==========================================================================
 # Hold
 # ==========================================================================
+
+# The v1.0 round's widen_margins, with one change: its probe, the data pin
+# of the first register below the tap nets with a hold slack, must have a
+# finite one. Here the first such register was a new flop whose data pin
+# reads INF, which Tcl takes for a number, and the round stopped on the
+# difference of two infinities.
+proc widen_margins {} {
+    global block rewired_nets margin_sinks
+    set sinks {}
+    foreach name [dict keys $rewired_nets] {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            lappend sinks {*}[clock_sinks_below $net]
+        }
+    }
+    set sinks [lmap sink [lsort -unique $sinks] {expr {$sink in $margin_sinks ? [continue] : $sink}}]
+    if {![llength $sinks]} return
+    set probe ""
+    foreach sink $sinks {
+        if {![string match */CLK [get_full_name $sink]]} continue
+        foreach data {D SI} {
+            set candidate [sta::find_pin [regsub {/CLK$} [get_full_name $sink] /$data]]
+            if {$candidate eq "" || $candidate eq "NULL"} continue
+            set slack [get_property $candidate slack_min]
+            if {[string is double -strict $slack] && abs($slack) < 1e6} {
+                set probe $candidate
+                break
+            }
+        }
+        if {$probe ne ""} break
+    }
+    if {$probe eq ""} {
+        error "repair: no register below the tap nets has a finite hold slack to probe"
+    }
+    set before [get_property $probe slack_min]
+    set_clock_uncertainty -setup 40 $sinks
+    set_clock_uncertainty -hold 18 $sinks
+    set after [get_property $probe slack_min]
+    puts [format "repair: %d clock pins below the tap nets get 10 ps more uncertainty; probe %s %.1f -> %.1f ps" \
+              [llength $sinks] [get_full_name $probe] $before $after]
+    if {abs($before - $after - 10.0) > 1.0} {
+        error "repair: the timer did not read the pin uncertainty ($before -> $after ps at [get_full_name $probe])"
+    }
+    set margin_sinks [lsort -unique [concat $margin_sinks $sinks]]
+}
 
 set margin_sinks {}
 widen_margins
