@@ -131,7 +131,7 @@ if run_level v1.0; then
     own_checks v1.0 build/flow build/signoff build/flow/reports/scan_chains.txt rtl
 fi
 if run_level frame_count; then
-    own_checks frame_count build/frame_count/repair2 build/signoff_frame_count \
+    own_checks frame_count build/frame_count/repair build/signoff_frame_count \
         build/frame_count/flow/reports/scan_chains.txt build/frame_count/src/rtl
     job_result() {
         cat "$2"

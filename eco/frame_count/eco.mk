@@ -11,7 +11,6 @@ FC_OUT     := build/frame_count
 FC_SRC     := $(FC_OUT)/src
 FC_BUILD   := $(FC_OUT)/flow
 FC_REPAIR  := $(FC_OUT)/repair
-FC_REPAIR2 := $(FC_OUT)/repair2
 FC_PATCHES := $(sort $(wildcard $(FC_DIR)/*.patch))
 FC_COPIED  := $(sort $(wildcard rtl/*.sv rtl/sram/*.v tb/*.sv model/*.py) $(RTL))
 
@@ -55,8 +54,8 @@ eco-synth: $(FC_BUILD)/1_synth.v
 eco-patch: $(FC_BUILD)/patch.tcl
 eco-stage: $(FC_BUILD)/eco_full.def
 eco-route: $(FC_BUILD)/6_4_eco.odb
-eco-repair: $(FC_REPAIR2)/6_4_eco.odb
-eco-final: $(FC_REPAIR2)/6_final.gds
+eco-repair: $(FC_REPAIR)/6_4_eco.odb
+eco-final: $(FC_REPAIR)/6_final.gds
 
 define fc_stamp
 	@mkdir -p $(FC_BUILD) $(FC_LOGS)
@@ -170,48 +169,14 @@ $(FC_REPAIR)/6_4_eco.odb: $(FC_BUILD)/6_4_eco.odb $(BUILD)/6_final.gds $(FC_REPA
 	$(call fc_repair_run,env FLOW_BUILD=$(FC_REPAIR) ECO_STEP=finish $(OPENROAD) flow/eco.tcl,6_5_finish)
 	$(call fc_repair_run,env FLOW_BUILD=$(FC_REPAIR) $(OPENROAD) $(FC_DIR)/unblock.tcl,6_5_unblock)
 
-# A second pass of the same round repairs the first pass's result at
-# sign-off's extraction of it, in a folder of its own. The first pass
-# times the tap nets that it rewires on placement estimates, and in R4
-# the routed tap nets came later than those (hold at FF -31.4 ps on eight
-# endpoints behind taps, runs/eco_frame_count.rst section 14).
-fc_repair2_attempt = sh -c 'if [ -e $(FC_REPAIR2)/eco_retry ]; then \
-	    env FLOW_BUILD=$(FC_REPAIR2) ECO_STEP=route ECO_ATTEMPT=$(1) $(OPENROAD) $(FC_DIR)/route.tcl && \
-	    env FLOW_BUILD=$(FC_REPAIR2) ECO_STEP=check ECO_ATTEMPT=$(1) $(OPENROAD) flow/eco.tcl; \
-	    else echo "eco: attempt $(1) not needed"; fi'
-
-FC_REPAIR2_LOGS := $(FC_REPAIR2)/logs
-define fc_repair2_run
-	@mkdir -p $(FC_REPAIR2_LOGS)
-	@echo "$(2): $(1)"
-	@/usr/bin/time -f "%e s elapsed, %M kB peak" -o $(FC_REPAIR2_LOGS)/$(2).time $(1) > $(FC_REPAIR2_LOGS)/$(2).log 2>&1 \
-	    || (tail -n 30 $(FC_REPAIR2_LOGS)/$(2).log; exit 1)
-	@cat $(FC_REPAIR2_LOGS)/$(2).time
-endef
-
-$(FC_REPAIR2)/repair.stamp: FORCE
-	@mkdir -p $(FC_REPAIR2)
-	@echo $(FC_REPAIR_HASH) | cmp -s - $@ || echo $(FC_REPAIR_HASH) > $@
-
-$(FC_REPAIR2)/6_4_eco.odb: $(FC_REPAIR)/6_4_eco.odb $(FC_REPAIR2)/repair.stamp
-	@find $(FC_REPAIR2) -mindepth 1 -maxdepth 1 ! -name repair.stamp -exec rm -rf {} +
-	$(call fc_repair2_run,env FLOW_BUILD=$(FC_REPAIR2) FC_INPUT=$(FC_REPAIR) FC_BASE_NETLIST=$(BUILD)/6_final.v \
-	    $(OPENROAD) $(FC_DIR)/repair.tcl,6_6_repair)
-	$(call fc_repair2_run,env FLOW_BUILD=$(FC_REPAIR2) ECO_STEP=route ECO_ATTEMPT=1 $(OPENROAD) $(FC_DIR)/route.tcl,6_6_route1)
-	$(call fc_repair2_run,env FLOW_BUILD=$(FC_REPAIR2) ECO_STEP=check ECO_ATTEMPT=1 $(OPENROAD) flow/eco.tcl,6_6_check1)
-	$(call fc_repair2_run,$(call fc_repair2_attempt,2),6_6_attempt2)
-	$(call fc_repair2_run,$(call fc_repair2_attempt,3),6_6_attempt3)
-	$(call fc_repair2_run,env FLOW_BUILD=$(FC_REPAIR2) ECO_STEP=finish $(OPENROAD) flow/eco.tcl,6_6_finish)
-	$(call fc_repair2_run,env FLOW_BUILD=$(FC_REPAIR2) $(OPENROAD) $(FC_DIR)/unblock.tcl,6_6_unblock)
-
-$(FC_REPAIR2)/6_final.stamp: FORCE
-	@mkdir -p $(FC_REPAIR2)
+$(FC_REPAIR)/6_final.stamp: FORCE
+	@mkdir -p $(FC_REPAIR)
 	@echo $(FC_FINAL_HASH) | cmp -s - $@ || echo $(FC_FINAL_HASH) > $@
 
 # The v1.0 final step fills the free sites again and streams the GDS
-$(FC_REPAIR2)/6_final.gds: $(FC_REPAIR2)/6_4_eco.odb $(FC_REPAIR2)/6_final.stamp
-	$(call fc_repair2_run,env FLOW_BUILD=$(FC_REPAIR2) $(OPENROAD) flow/final.tcl,6_final)
-	$(call fc_repair2_run,env FLOW_BUILD=$(FC_REPAIR2) bash flow/gds.sh,6_final_gds)
-	$(call fc_repair2_run,env FLOW_BUILD=$(FC_REPAIR2) IMAGE_STAGE=6_final $(OPENROAD) flow/image.tcl,6_final_image)
+$(FC_REPAIR)/6_final.gds: $(FC_REPAIR)/6_4_eco.odb $(FC_REPAIR)/6_final.stamp
+	$(call fc_repair_run,env FLOW_BUILD=$(FC_REPAIR) $(OPENROAD) flow/final.tcl,6_final)
+	$(call fc_repair_run,env FLOW_BUILD=$(FC_REPAIR) bash flow/gds.sh,6_final_gds)
+	$(call fc_repair_run,env FLOW_BUILD=$(FC_REPAIR) IMAGE_STAGE=6_final $(OPENROAD) flow/image.tcl,6_final_image)
 
-signoff: $(FC_REPAIR2)/6_final.gds
+signoff: $(FC_REPAIR)/6_final.gds
