@@ -647,31 +647,123 @@ none after the sixth; the first repair round's check counted 42, 12, 15,
 needed two attempts, as E12; and the final picture is byte-identical to
 F11's (``runs/img/final.png``). The ECO's cone patch and stage gave X6's
 figures (828 cells after repair, 43 of them added by repair, 4,056
-obstructions, 1,233 nets to route), and the first attempt of its route
-counted 105 markers at its nets, as X7. The times of R4's stages on this
-machine:
+obstructions, 1,233 nets to route), and its route counted X7's markers
+in each of its eight attempts (105, 4, 9, 2, 1, 1, 1 and 1), with the
+finish step's figures of F14 (setup at SS -58.6 ps, hold at FF -1.2 ps on
+four endpoints). The times of R4's stages on this machine, whose cores
+ran the flow at about the speed of R2's:
 
-==================================  ============  ===========
-Stage                               R4 (s)        Peak (GB)
-==================================  ============  ===========
-Synthesis                           149           0.4
-Floorplan                           13            0.9
-Power grid                          95            1.6
-Placement                           624           1.6
-Clock tree                          537           2.1
-Global route                        1,169         3.5
-Detailed route (12 threads)         5,669         37.6
-Repair round 1: repair              357           3.2
-Repair round 1: route and check     606 + 250     19.5
-Repair round 1: attempts 2 to 5     424, 306, 222, 114  8.7
-Repair round 1: finish              407           3.1
-Repair round 2: repair              249           4.1
-Repair round 2: route and check     221 + 178     9.5
-Repair round 2: attempt 2           196           8.5
-Repair round 2: finish              448           3.0
-Final, GDS, picture                 19, 20, 36    1.8
-Patched copy: synthesis (beside)    155           0.4
-ECO: cone patch                     530           0.6
-ECO: stage                          733           4.6
-ECO: route and check, attempt 1     975 + 245     13.5
-==================================  ============  ===========
+=====================================  ================================  =========
+Stage                                  R4 (s)                            Peak (GB)
+=====================================  ================================  =========
+Synthesis                              149                               0.4
+Floorplan                              13                                0.9
+Power grid                             95                                1.6
+Placement                              624                               1.6
+Clock tree                             537                               2.1
+Global route                           1,169                             3.5
+Detailed route (12 threads)            5,669                             37.6
+Repair round 1: repair                 357                               3.2
+Repair round 1: route, check           606 + 250                         19.5
+Repair round 1: attempts 2 to 5        424, 306, 222, 114                8.7
+Repair round 1: finish                 407                               3.1
+Repair round 2: repair                 249                               4.1
+Repair round 2: route, check           221 + 178                         9.5
+Repair round 2: attempt 2              196                               8.5
+Repair round 2: finish                 448                               3.0
+Final, GDS, picture                    19, 20, 36                        1.8
+Patched copy: synthesis (beside)       155                               0.4
+ECO: cone patch                        530                               0.6
+ECO: stage                             733                               4.6
+ECO route: route, check                975 + 245                         13.5
+ECO route: attempts 2 to 8             567, 192, 191, 102, 78, 79, 68    9.1
+ECO route: finish, unblock             389, 1                            3.1
+ECO repair, pass 1: repair             279                               4.2
+ECO repair, pass 1: route, check       272 + 129                         8.9
+ECO repair, pass 1: attempts 2 to 5    74, 84, 85, 72                    7.6
+ECO repair, pass 1: finish, unblock    410, 2                            3.1
+=====================================  ================================  =========
+
+14. Repair round of the routed ECO: pass 1 (X8, F15)
+=====================================================
+
+The route of the stage's nets decides their length, and the stage had
+timed them on placement estimates; it had never read the slew of the
+clock pins, which ``repair_design`` leaves alone. A look at the stage's
+DEF in R4 showed why 31 pins missed the clock slew at TT: the stage had
+hung new flops and changed read-path registers on eleven leaves, and on
+six of them (``clknet_leaf_11``, ``_12``, ``_14``, ``_15``, ``_48`` and
+``_130``) those sinks lay 107 to 165 um from the leaf's BUFx8, against
+under 25 um for the leaf's own v1.0 sinks.
+
+``eco/frame_count/repair.tcl`` (be0da63, with the fixes of 55a6653 and
+dc6cef4) repairs the routed ECO at sign-off's extraction of it, as the
+v1.0 flow's second round (``flow/eco_round2.tcl``) repairs its first
+round's result, whose procedures it reads from that script's text; the
+v1.0 scripts stay as they are. It runs in ``build/frame_count/repair``,
+and the repair stage's route (through ``route.tcl``), check and finish
+steps and ``unblock.tcl`` follow there. Its steps:
+
+* taps: register clock pins over 55 ps at TT get a BUFx4 on the same net,
+  one for each group of pins within 25 um of each other;
+* setup: the v1.0 cells (other than registers) and nets are marked
+  against repair, as in the stage, and the endpoints of paths through the
+  ECO's cells within 20 ps at SS get 20 ps more setup uncertainty for
+  ``repair_timing``; cells of paths still failing take their SLVT flavour;
+* hold: endpoints within 3 ps, with 10 ps more uncertainty below the tap
+  nets;
+* the two nets of the route's last marker are routed again.
+
+The first run of the pass stopped with EST-0104 at the first resizer
+command after the taps' odb edits, which the v1.0 second round had also
+met: a ``repair_design`` of the ECO's nets now runs before them (55a6653).
+The second stopped in ``widen_margins`` of the v1.0 round, whose probe
+took a new flop's data pin with an infinite hold slack; the pass now has
+its own copy whose probe needs a finite one (dc6cef4). Each run was
+started again by ``make signoff`` in R4's clone, and only the pass ran
+again.
+
+Run X8 is the pass in R4. Its report (estimates for the changed nets)
+and the finish step's figures at sign-off's extraction of its result:
+
+* 12 taps for 36 register clock pins: the slews at TT of 124.6 to 200.8
+  ps on the far sinks, and 55.1 to 62.4 ps on a few v1.0 sinks of the
+  same leaves, came to 8.4 to 12.5 ps on estimates;
+* setup: one ECO endpoint within the margin, ``u_ctrl.resp_error``
+  (-58.6 ps); ``repair_timing`` resized 18 cells of the ECO (4 up, 14 to
+  SLVT) and brought it to +3.9 ps with the extra 20 ps, so +23.9 ps
+  without; the worst path of the block was then the v1.0 one at +4.6 ps;
+* hold: 11 endpoints within 3 ps before repair, 14 BUFx2 added; hold at
+  FF +3.9 ps on estimates;
+* cells added 26 (12 taps, 14 hold buffers), resized 16, moved 3, removed
+  none; 65 nets routed again;
+* route: the router's check found 1 marker at the pass's nets in each of
+  its five attempts, the corner spacing on M3 between ``_001489_`` and
+  ``eco_fc_isolate_net_85`` that X7 left, at the same place; the scratch
+  route routes both with no violation of its own. The checker also
+  counts markers between the obstructions that guard v1.0 clock wires
+  and other nets, which are not wires;
+* at sign-off's extraction of the result (the finish step): setup at SS
+  -1.7 ps on ``u_ctrl.resp_error`` (from ``u_cdc.access_addr[8]``), hold
+  at SS -6.8 ps on 1 endpoint and at FF -31.4 ps on 8 endpoints, setup at
+  FF +247.6 ps, no slew over at SS or FF. The worst hold path runs from
+  the new ``u_ctrl.error_count[5]`` (clock at 232.2 ps at FF) through
+  two copied gates to ``u_ctrl.ctrl_rdata[29]``, whose clock, now behind
+  a tap, arrives at 345.1 ps: the routed tap input nets (the long leaf
+  branches) came much later than their placement estimates, which had
+  put the tapped registers 21 ps earlier at SS.
+
+F15 is X8's fill and GDS (``build/frame_count/repair``), on which R4's
+``make signoff`` then started ``scripts/signoff.sh`` (run W14).
+
+Trial X9 was a second pass of the same round on X8's result, at
+sign-off's extraction of it (be03a0c, in ``build/frame_count/repair2``).
+It found no clock pin over 55 ps at TT on the routed taps, and one ECO
+endpoint within the margin, ``u_ctrl.resp_error`` at -1.7 ps (-21.7 ps
+with the extra 20 ps). Its ``repair_timing`` then stopped the session
+with signal 11 inside the global router's database callback
+(``grt::GlobalRouter::addDirtyNet``, called from ``dbInst::swapMaster``
+of a size-up move) before it had changed anything; the first pass's
+resizer had sized 18 cells without it. The cause was not found in the
+session, and be03a0c was reverted (2ac5d32), so ``make`` builds the final
+step on X8's result again.

@@ -93,6 +93,9 @@ X6     22795a5    3   ECO stage         +5.5      -          +2.5   -         - 
 X7     021afc6    3   ECO route         -58.6     -          -1.2   -         1       65,419
 F14    021afc6    3   ECO final, GDS    -         -          -      -         -       65,419
 W13    021afc6    3   sign-off, stop    -58.6     -58.6      -1.2   -         -       65,419
+R4     be0da63    3   v1.0 final        -53.5     -527       10.0   0         0       65,419
+X8     dc6cef4    3   ECO repair        -1.7      -          -31.4  -         1       65,419
+F15    dc6cef4    3   ECO final, GDS    -         -          -      -         -       65,419
 =====  =========  ==  ================  ========  =========  =====  ========  ======  ======================
 
 The records of the runs are:
@@ -206,3 +209,12 @@ The records of the runs are:
   started on F14 and the v1.0 final database; the session's end stopped
   it, and its figures are those of the ECO level's checks that had ended
   (``eco_frame_count.rst`` section 12).
+  R4 is ``make signoff NUM_THREADS=8`` in a clean clone with an empty
+  build folder on the next machine, started at fb5b58b and, after its
+  global route, continued at be0da63 and later commits that changed only
+  the ECO's repair round (``eco_frame_count.rst`` sections 13 and 14);
+  every v1.0 stage and the ECO's stage and route repeated R3's figures.
+  X8 is the first pass of the ECO's repair round in R4: its slack and hold
+  are the finish step's, at sign-off's extraction of its result, and its
+  DRC column the marker at its nets after its fifth attempt. F15 is its
+  fill and GDS.
