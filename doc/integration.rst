@@ -361,7 +361,10 @@ changed logic no longer reads are removed, every other one keeps its place
 and master, and only the nets whose pins changed are routed again. The
 new flops hang on existing leaves of the ``clk`` tree and join the ``clk``
 scan chains, whose lengths change, so the scan pattern files of the chip
-must be made again from the 1.1 netlist. The timing views and the
+must be made again from the 1.1 netlist. Where a leaf's new sinks lie
+far from its buffer, the repair round of the ECO drives them, with any
+other pin of that leaf over the clock slew bound, through a new clock
+buffer on the same leaf placed among them (twelve in run X8). The timing views and the
 netlist for the chip are built from the database of the ECO.
 
 Until the sign-off run of release 1.1 is recorded, the figures of this

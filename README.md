@@ -29,26 +29,31 @@ of the block is the integration datasheet
 **Release 1.1 (frame counter ECO): not signed off, not released.**
 Release 1.1 adds FRAME_COUNT at 0x018 (doc/interface.rst section 3.6) as
 an ECO on the v1.0 database: patches in eco/frame_count/ applied to a copy
-of the sources, and a scripted stage on the v1.0 routed database
-(`make eco-final`). Its function checks pass at the ECO level (bench,
-coverage, mutants, in CI too). Run R3, `make signoff` in a clean clone
-with an empty build folder, rebuilt the v1.0 database over two sessions
-(its final picture is byte-identical to F11's) and then the ECO: the stage
-(X6) met setup, hold and slew on its estimates, and the route of its
-nets (X7), whose scratch session now also holds the patches of nearby
-v1.0 wires (021afc6), came down to one marker at its nets (corner
-spacing on M3) in eight attempts. At sign-off's extraction of the routed
-ECO (F14), setup at SS misses by 58.6 ps on the read path from
-`u_cdc.access_addr[2]` to `u_ctrl.resp_error`, and hold at FF by 1.2 ps
-on four endpoints; the stage's estimates of the new wires were short.
-Sign-off also finds clock slew of 200.8 ps at TT (60 ps allowed) on 31
-register clock pins of v1.0 leaves that new flops hang on, while LVS,
-electrical, frozen classes, IR and gatesim pass at the ECO level.
-The sign-off run of both levels that `make signoff` started (W13) did not
-end in this session. The misses stand in signoff/pending under
+of the sources, a scripted stage on the v1.0 routed database, the route
+of the changed nets, and a repair round of the routed ECO at sign-off's
+extraction (`make eco-final`). Its function checks pass at the ECO level
+(bench, coverage, mutants, in CI too). Run R4, `make signoff` in a clean
+clone with an empty build folder on this session's machine, rebuilt the
+v1.0 database in about 3.5 hours (final picture byte-identical to F11's)
+and the ECO with R3's figures; its `make` was started again once after
+the global route, at the commit that adds the repair round, and then
+for each of two fixes of that round (runs/eco_frame_count.rst sections
+13 and 14). The repair round (X8) put the 36 clock pins over the slew
+bound, hung up to 165 um from their leaf buffers, behind 12 taps, sized
+the read path's copied cells (setup -58.6 ps before it) and added 14
+hold buffers. At sign-off's extraction of its result (F15), setup at SS
+misses by 1.7 ps on `u_ctrl.resp_error` and hold at FF by 31.4 ps on
+eight endpoints behind the taps, whose routed input nets came far later
+than their estimates; no register clock pin is over 55 ps at TT. A
+second pass of the round on F15 (X9) stopped on a crash of the resizer
+and was reverted. The sign-off run of F15 that `make signoff` started
+(W14) passed LVS, electrical, equiv, placement, grid, power and the
+function checks at the ECO level before this commit; slack is open with
+the figures above, and frozen failed only on the taps, which the frozen
+exceptions now list. The misses stand in signoff/pending under
 `sru_frame_count:`, and [runs/eco_frame_count.rst](runs/eco_frame_count.rst)
-gives the causes, the trials and the runs (sections 6 to 12). These
-figures are of the runs named; the paragraph is of commit 021afc6 and
+gives the causes, the trials and the runs (sections 6 to 14). These
+figures are of the runs named; the paragraph is of commit f38a837 and
 later.
 
 **Released as v1.0 (commit 2736c52, annotated tag `v1.0`).** `make signoff
@@ -139,30 +144,29 @@ Open:
 * Release 1.1 is not signed off. On the routed ECO of the first stage
   (F13, W12), setup missed by 113.3 ps, with slew, routing and LVS misses
   where new flops sat under v1.0 wires (runs/eco_frame_count.rst sections
-  6 and 7). On the routed ECO of the second stage (F14, in R3), setup at
-  SS misses by 58.6 ps and hold at FF by 1.2 ps at sign-off's extraction,
-  the router's check leaves one corner-spacing marker on M3 between a
-  new net and a v1.0 net, and sign-off finds clock slew of 200.8 ps at TT
-  on 31 register clock pins of v1.0 leaves that new flops hang on
-  (sections 11 and 12). A repair round on the
-  routed ECO at sign-off's extraction, as the v1.0 flow's second round
-  does, is the next step and has not been written. The sign-off run W13
-  of F14 did not end in this session. The misses stand in signoff/pending
-  under `sru_frame_count:`.
+  6 and 7). On the routed ECO of the second stage (F14), setup at SS
+  missed by 58.6 ps and hold at FF by 1.2 ps, and clock slew at TT
+  reached 200.8 ps on 31 register clock pins (sections 11 and 12). After
+  the first pass of the repair round (X8, F15), setup at SS misses by
+  1.7 ps and hold at FF by 31.4 ps on eight endpoints behind its taps
+  (section 14). A second pass (X9) stopped with signal 11 in the global
+  router's database callback during a cell swap of `repair_timing`, and
+  its cause was not found. The router's check still leaves the one
+  corner-spacing marker on M3 between `eco_fc_isolate_net_85` and
+  `_001489_`, which the scratch session routes without a violation of
+  its own. The misses stand in signoff/pending under `sru_frame_count:`.
 * Findings 1 and 2 of the review of v1.0 are fixed (pinned stage threads,
   run excerpts with relative paths); finding 3, one `make signoff` from
   an empty build folder with each stage's time, is not met: R3 ran over two
-  sessions, with its stopped repair stage run again and its ECO route
-  restarted once with a fix, and its stage times are recorded
-  (runs/eco_frame_count.rst sections 10 to 12); the whole command
-  outlasts a session on this machine.
+  sessions, and R4 (one session, its stage times in
+  runs/eco_frame_count.rst section 13) was started again after its global
+  route and twice in the ECO's repair round, with content stamps keeping
+  every finished stage; and 1.1 does not pass.
 * DONE's wrap is not reached by the twelve sign-off bench runs; it runs as
   `+test=done_wrap` in scripts/signoff.sh (536 s) and passed there.
-* The flow from synthesis took about 3 h 45 min on R1's machine and 3 h on
-  R2's; on the present one its stages take 2.1 times R2's (R3), about 6.5
-  hours, and the whole `make signoff` of both levels 9 to 10 hours, so a
-  release from an empty build folder needs a session that keeps its build
-  folder, or two.
+* The flow from synthesis took about 3 h 45 min on R1's machine, 3 h on
+  R2's, about 6.5 hours on R3's (2.1 times R2's) and about 3.5 hours on
+  R4's; the ECO with its repair round took about 1 h 25 min more in R4.
 * The delay cells of the first round's window step in front of four
   macros drove their clock pins at 60 to 69.4 ps of slew at TT (sign-off
   judges register clock pins only); the second round replaced them, and
@@ -170,10 +174,12 @@ Open:
 * The grid stage still builds a VDD strap of M8 over each VSS feed row;
   the repair stage moves them (runs/closure.rst section 11).
 * CI (`bash .ci/run` in a clean clone with an empty HOME) passed in
-  1,849 s on this machine on 021afc6, with R3's ECO route running beside
-  it, and in 916 s on the landing before last on another machine; the
-  flow through placement (1,641 s here) sets its time, above the aim of
-  20 minutes on this machine.
+  1,022 s (ci: 9 passed, 0 failed) on 10727b6 on this session's machine,
+  with R4's repair rounds of v1.0 running beside it; on R3's slower
+  machine it took 1,849 s. Later commits change only the ECO's repair
+  round, its sign-off configuration, scripts/signoff.sh and records,
+  none of which CI's checks run except the configuration, whose format
+  `signoff run --only lock` passed.
 * The locked limits plan 100,000 cells, twice the 50,000 of the
   requirements, so signoff's size bar lies at 150,000 synthesized cells.
   At the requirements' figure it would lie at 75,000, which the 66,020
@@ -243,8 +249,9 @@ It runs the flow to GDS (synthesis, floorplan, power grid, placement with
 scan, clock tree, global and detailed routing, the two repair rounds on
 the routed database, fill, GDS), then the frame counter ECO on that
 database (`make eco-final`: patched copy, its synthesis, the cone patch,
-the stage, the route of the changed nets, fill and GDS in
-build/frame_count/flow), then `scripts/signoff.sh` for both levels: the whole
+the stage and the route of the changed nets in build/frame_count/flow,
+then the repair round of the routed ECO at sign-off's extraction, its
+route, fill and GDS in build/frame_count/repair), then `scripts/signoff.sh` for both levels: the whole
 `signoff run` and the project's own checks (floorplan and layout check,
 clock arrivals, four-state reset simulation, scan flush of every chain on
 the final netlist, table of long buses) and the hand-off views
