@@ -753,8 +753,9 @@ and the finish step's figures at sign-off's extraction of its result:
   branches) came much later than their placement estimates, which had
   put the tapped registers 21 ps earlier at SS.
 
-F15 is X8's fill and GDS (``build/frame_count/repair``), on which R4's
-``make signoff`` then started ``scripts/signoff.sh`` (run W14).
+F15 is X8's fill and GDS (``build/frame_count/repair``; picture
+``runs/img/final_frame_count_f15.png``), on which R4's ``make signoff``
+then started ``scripts/signoff.sh`` (run W14).
 
 Trial X9 was a second pass of the same round on X8's result, at
 sign-off's extraction of it (be03a0c, in ``build/frame_count/repair2``).
