@@ -96,6 +96,7 @@ W13    021afc6    3   sign-off, stop    -58.6     -58.6      -1.2   -         - 
 R4     be0da63    3   v1.0 final        -53.5     -527       10.0   0         0       65,419
 X8     dc6cef4    3   ECO repair        -1.7      -          -31.4  -         1       65,419
 F15    dc6cef4    3   ECO final, GDS    -         -          -      -         -       65,419
+W14    dc6cef4    3   sign-off, stop    -1.7      -1.7       -31.4  -         -       65,419
 =====  =========  ==  ================  ========  =========  =====  ========  ======  ======================
 
 The records of the runs are:
@@ -218,3 +219,7 @@ The records of the runs are:
   are the finish step's, at sign-off's extraction of its result, and its
   DRC column the marker at its nets after its fifth attempt. F15 is its
   fill and GDS.
+  W14 is the whole sign-off run of both levels that R4's ``make signoff``
+  started on F15 and the v1.0 final database; the landing came before it
+  ended, and its row gives the ECO level's slack and the finish step's
+  hold at FF (``eco_frame_count.rst`` section 14).

@@ -47,10 +47,13 @@ eight endpoints behind the taps, whose routed input nets came far later
 than their estimates; no register clock pin is over 55 ps at TT. A
 second pass of the round on F15 (X9) stopped on a crash of the resizer
 and was reverted. The sign-off run of F15 that `make signoff` started
-(W14) passed LVS, electrical, equiv, placement, grid, power and the
-function checks at the ECO level before this commit; slack is open with
-the figures above, and frozen failed only on the taps, which the frozen
-exceptions now list. The misses stand in signoff/pending under
+(W14) had not ended at this landing. At the ECO level it had passed 20
+checks, LVS, electrical, clocks (the clock slew at TT included), equiv,
+placement, grid, power and the function checks among them; slack is
+open with the figures above, and frozen failed only on the taps, which
+the frozen exceptions now list (frozen then passed 7 of 7 items alone).
+At the v1.0 level every check that had ended passed. Routing, DRC and
+the own checks of both levels had not ended. The misses stand in signoff/pending under
 `sru_frame_count:`, and [runs/eco_frame_count.rst](runs/eco_frame_count.rst)
 gives the causes, the trials and the runs (sections 6 to 14). These
 figures are of the runs named; the paragraph is of commit f38a837 and
