@@ -787,11 +787,16 @@ logs at about 35 minutes:
   ``frozen_except.py`` from X8's change list), and ``signoff run
   signoff/sru_frame_count.toml --only frozen`` on F15 then passed 7 of 7
   items.
+* ECO level, later: IR and gatesim (24 of 24) passed, and routing passed
+  all 6 items of the design and failed only because its pending row no
+  longer failed: sign-off's routing check of F15 does not report the
+  corner-spacing marker that the router's check of the spliced block
+  kept finding, so that row was removed too;
 * v1.0 level: every check that had ended passed (lock, size, structure,
   design, bench, equiv, crossings, coverage, placement, LVS, parasitics,
   electrical, slack, corners, power, grid, rtl, clocks, constrained,
-  exceptions, sdc, IR and macros).
+  exceptions, sdc, IR and macros, and later routing, gatesim and
+  mutants).
 
-Routing, DRC, IR, gatesim, mutants and goals of the ECO level, DRC,
-gatesim and mutants of the v1.0 level, and the own checks of both levels
-had not ended.
+DRC, mutants and goals of the ECO level, DRC of the v1.0 level, and the
+own checks of both levels had not ended.

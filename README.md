@@ -52,8 +52,10 @@ checks, LVS, electrical, clocks (the clock slew at TT included), equiv,
 placement, grid, power and the function checks among them; slack is
 open with the figures above, and frozen failed only on the taps, which
 the frozen exceptions now list (frozen then passed 7 of 7 items alone).
-At the v1.0 level every check that had ended passed. Routing, DRC and
-the own checks of both levels had not ended. The misses stand in signoff/pending under
+Routing and gatesim then passed too: sign-off's routing check of F15
+does not report the corner-spacing marker that the router's check of the
+spliced block keeps. At the v1.0 level every check that had ended passed.
+DRC and the own checks of both levels had not ended. The misses stand in signoff/pending under
 `sru_frame_count:`, and [runs/eco_frame_count.rst](runs/eco_frame_count.rst)
 gives the causes, the trials and the runs (sections 6 to 14). These
 figures are of the runs named; the paragraph is of commit f38a837 and
@@ -154,10 +156,11 @@ Open:
   1.7 ps and hold at FF by 31.4 ps on eight endpoints behind its taps
   (section 14). A second pass (X9) stopped with signal 11 in the global
   router's database callback during a cell swap of `repair_timing`, and
-  its cause was not found. The router's check still leaves the one
-  corner-spacing marker on M3 between `eco_fc_isolate_net_85` and
-  `_001489_`, which the scratch session routes without a violation of
-  its own. The misses stand in signoff/pending under `sru_frame_count:`.
+  its cause was not found. The router's check of the spliced block
+  still leaves one corner-spacing marker on M3 between
+  `eco_fc_isolate_net_85` and `_001489_`, which neither the scratch
+  session nor sign-off's routing check of F15 (W14) reports. The misses
+  stand in signoff/pending under `sru_frame_count:`.
 * Findings 1 and 2 of the review of v1.0 are fixed (pinned stage threads,
   run excerpts with relative paths); finding 3, one `make signoff` from
   an empty build folder with each stage's time, is not met: R3 ran over two
