@@ -798,5 +798,10 @@ logs at about 35 minutes:
   exceptions, sdc, IR and macros, and later routing, gatesim and
   mutants).
 
-DRC, mutants and goals of the ECO level, DRC of the v1.0 level, and the
-own checks of both levels had not ended.
+The ECO level's run then ended ``SIGNOFF FAIL`` with 25 checks passed,
+DRC (3 of 3), mutants and goals (11 of 11, cells added within 978)
+among them; failed frozen, routing and clocks, each for the reasons above
+and mended in this commit's configuration and pending list; and open
+slack and record (``runs/signoff_w14_frame_count.txt``, from
+``scripts/excerpt.sh``). DRC of the v1.0 level and the own checks of
+both levels had not ended at the landing.

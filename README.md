@@ -55,7 +55,13 @@ the frozen exceptions now list (frozen then passed 7 of 7 items alone).
 Routing and gatesim then passed too: sign-off's routing check of F15
 does not report the corner-spacing marker that the router's check of the
 spliced block keeps. At the v1.0 level every check that had ended passed.
-DRC and the own checks of both levels had not ended. The misses stand in signoff/pending under
+The ECO level's run ended `SIGNOFF FAIL` with 25 checks passed, DRC,
+mutants and goals among them, slack and record open, and frozen, routing
+and clocks failed only for the causes that this commit's frozen
+exceptions and pending list mend
+([runs/signoff_w14_frame_count.txt](runs/signoff_w14_frame_count.txt));
+no new run has confirmed them. The own checks of both levels had not
+ended. The misses stand in signoff/pending under
 `sru_frame_count:`, and [runs/eco_frame_count.rst](runs/eco_frame_count.rst)
 gives the causes, the trials and the runs (sections 6 to 14). These
 figures are of the runs named; the paragraph is of commit f38a837 and
