@@ -185,12 +185,11 @@ Open:
   no macro clock pin is over 55 ps on its estimates.
 * The grid stage still builds a VDD strap of M8 over each VSS feed row;
   the repair stage moves them (runs/closure.rst section 11).
-* CI (`bash .ci/run` in a clean clone with an empty HOME) passed in
-  1,022 s (ci: 9 passed, 0 failed) on 10727b6 on this session's machine,
-  with R4's repair rounds of v1.0 running beside it; on R3's slower
-  machine it took 1,849 s. Later commits change only the ECO's repair
-  round, its sign-off configuration, scripts/signoff.sh and records,
-  none of which CI's checks run except the configuration, whose format
+* CI (`bash .ci/run` in a clean clone with an empty HOME) passed (ci: 9
+  passed, 0 failed) in 1,150 s on 84f8d58 on this session's machine, with
+  sign-off run W14 beside it, and in 1,022 s on 10727b6 beside R4's v1.0
+  repair rounds; on R3's slower machine it took 1,849 s. Later commits
+  change only records, README and signoff/pending, whose format
   `signoff run --only lock` passed.
 * The locked limits plan 100,000 cells, twice the 50,000 of the
   requirements, so signoff's size bar lies at 150,000 synthesized cells.
