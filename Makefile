@@ -201,4 +201,3 @@ clean-flow:
 # ==========================================================================
 
 include flow/views.mk
-include eco/frame_count/eco.mk

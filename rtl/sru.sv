@@ -53,7 +53,9 @@ module sru #(
 
   // Resets
   logic         rst;
+  logic         rst_busy;
   logic         prst;
+  logic         prst_busy;
 
   // Decoder bus
   logic [287:0] dec_mid;
@@ -146,14 +148,16 @@ module sru #(
     .clk       (clk),
     .rst_n_in  (rst_n),
     .scan_mode (scan_mode),
-    .rst       (rst)
+    .rst       (rst),
+    .rst_busy  (rst_busy)
   );
 
   sru_rst_sync u_rst_apb (
     .clk       (pclk),
     .rst_n_in  (presetn),
     .scan_mode (scan_mode),
-    .rst       (prst)
+    .rst       (prst),
+    .rst_busy  (prst_busy)
   );
 
   // ------------------------------------------------------------------------
@@ -179,6 +183,7 @@ module sru #(
   sru_axis_in u_axis_in (
     .clk           (clk),
     .rst           (rst),
+    .rst_busy      (rst_busy),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tready (s_axis_tready),
@@ -263,6 +268,7 @@ module sru #(
   sru_apb u_apb (
     .pclk           (pclk),
     .prst           (prst),
+    .prst_busy      (prst_busy),
     .apb_paddr      (apb_paddr[11:2]),
     .apb_psel       (apb_psel),
     .apb_pwrite     (apb_pwrite),
@@ -427,6 +433,7 @@ module sru #(
   ) u_axis_out (
     .clk           (clk),
     .rst           (rst),
+    .rst_busy      (rst_busy),
     .in_valid      (l4_valid),
     .in_chan       (l4_chan),
     .in_data       (l4_data),

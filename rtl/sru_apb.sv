@@ -5,6 +5,7 @@
 module sru_apb (
   input  logic        pclk,
   input  logic        prst,
+  input  logic        prst_busy,
 
   input  logic [11:2] apb_paddr,
   input  logic        apb_psel,
@@ -51,12 +52,14 @@ module sru_apb (
   // A transfer is decided from its setup phase on, so pready rises in an
   // access phase without looking at penable. Deciding only while the
   // crossing is idle also waits, after a presetn, until both synchronizers
-  // hold real values again.
-  assign decide       = apb_psel && !apb_pready && idle;
+  // hold real values again. Nothing is decided or answered while a presetn
+  // is on its way through its synchronizer, so that no transfer takes the
+  // answer of one that the reset cut.
+  assign decide       = apb_psel && !apb_pready && idle && !prst_busy;
   assign local_access = apb_paddr == APB_STATUS_WORD;
   assign answer_now   = decide && (local_access || core_reset_seen);
   assign start        = decide && !local_access && !core_reset_seen;
-  assign answer       = answer_now || done;
+  assign answer       = answer_now || (done && !prst_busy);
 
   assign start_addr  = apb_paddr;
   assign start_write = apb_pwrite;

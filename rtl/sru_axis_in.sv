@@ -5,6 +5,7 @@
 module sru_axis_in (
   input  logic       clk,
   input  logic       rst,
+  input  logic       rst_busy,
 
   input  logic [9:0] s_axis_tdata,
   input  logic       s_axis_tvalid,
@@ -26,14 +27,15 @@ module sru_axis_in (
   assign transfer  = s_axis_tvalid && s_axis_tready;
   assign full_next = (pixel_valid && !take) || transfer;
 
-  // Occupancy and ready
+  // Occupancy and ready. Ready falls while a reset is on its way, so that
+  // no pixel is taken into state that the reset then clears.
   always_ff @(posedge clk) begin
     if (rst) begin
       pixel_valid   <= 1'b0;
       s_axis_tready <= 1'b0;
     end else begin
       pixel_valid   <= full_next;
-      s_axis_tready <= !full_next && want;
+      s_axis_tready <= !full_next && want && !rst_busy;
     end
   end
 

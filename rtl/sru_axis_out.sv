@@ -7,6 +7,7 @@ module sru_axis_out #(
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_busy,
 
   // L4 output, channel 0 first
   input  logic        in_valid,
@@ -87,7 +88,8 @@ module sru_axis_out #(
         read_q <= read_q + 3'd1;
       end
       count_q       <= count_next;
-      m_axis_tvalid <= count_next != 4'd0;
+      // No quad is offered while a reset is on its way: the reset drops it
+      m_axis_tvalid <= count_next != 4'd0 && !rst_busy;
       quad_push     <= push;
       fifo_free     <= 4'(DEPTH) - count_next;
     end

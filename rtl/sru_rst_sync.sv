@@ -6,7 +6,8 @@ module sru_rst_sync (
   input  logic clk,
   input  logic rst_n_in,
   input  logic scan_mode,
-  output logic rst
+  output logic rst,
+  output logic rst_busy
 );
 
   logic meta;
@@ -32,5 +33,11 @@ module sru_rst_sync (
   end
 
   assign rst = scan_mode ? !rst_n_in : stage4;
+
+  // 1 from the asynchronous assertion until the domain reset has cleared
+  // (held is set with meta and clears after it). A port refuses transfers
+  // while it is 1, so that none completes with state from before a reset
+  // that is still on its way through the stages.
+  assign rst_busy = scan_mode ? !rst_n_in : held || stage3 || stage4;
 
 endmodule

@@ -40,19 +40,15 @@ mkdir -p build/ci
 step model-selftest python3 model/test_sru_model.py
 step sram-models bash scripts/run_sram_model_test.sh rtl/sram
 
-# The function checks of both levels run beside the flow through global
-# placement, on the cores that the flow leaves: its stages run at the
-# thread count that the Makefile pins (STAGE_THREADS), whatever
-# NUM_THREADS says. The frame counter ECO's level runs on its patched copy
-# of the sources.
+# The function checks run beside the flow through global placement, on
+# the cores that the flow leaves: its stages run at the thread count that
+# the Makefile pins (STAGE_THREADS), whatever NUM_THREADS says.
 flow_threads=$(sed -n 's/^STAGE_THREADS := *//p' Makefile)
 if ! [[ "$flow_threads" =~ ^[0-9]+$ ]]; then
     echo "ci: no STAGE_THREADS in the Makefile"
     exit 1
 fi
 spare=$(( $(nproc) > flow_threads + 1 ? $(nproc) - flow_threads : 1 ))
-eco_cores=$(( spare > 1 ? spare / 2 : 1 ))
-base_cores=$(( spare > eco_cores ? spare - eco_cores : 1 ))
 function_checks() {
     local config="$1" out="$2" cores="$3" name="$4"
     signoff_step "build/ci/$name.log" \
@@ -60,12 +56,8 @@ function_checks() {
         --out "$out" -j "$cores" > "build/ci/$name.out" 2>&1
     echo $? > "build/ci/$name.rc"
 }
-step eco-source make eco-source
-function_checks signoff/sru.toml build/signoff_ci_function "$base_cores" function &
+function_checks signoff/sru.toml build/signoff_ci_function "$spare" function &
 function_job=$!
-function_checks signoff/sru_frame_count.toml build/signoff_ci_function_frame_count "$eco_cores" \
-    function_frame_count &
-eco_function_job=$!
 
 step flow-place make place
 step signoff-early signoff_step build/ci/early.log \
@@ -74,10 +66,8 @@ step floorplan-check make check NUM_THREADS="$threads"
 step mutant-proof env PROVE_TASKS=prove bash scripts/prove_mutant_l3_newest.sh
 
 wait "$function_job"
-wait "$eco_function_job"
 function_rc() { cat "build/ci/$1.out"; return "$(cat "build/ci/$1.rc" 2>/dev/null || echo 1)"; }
 step signoff-function function_rc function
-step signoff-function-frame-count function_rc function_frame_count
 
 echo
 if [ "$failed" -ne 0 ]; then

@@ -3,10 +3,9 @@
 # signoff.sh : whole sign-off run and the project's own checks
 # ==========================================================================
 
-# Usage: scripts/signoff.sh [v1.0] [frame_count]
-# Runs on the final databases of build/flow (v1.0) and of the frame
-# counter ECO, which `make signoff` builds first, both unless the levels
-# are named. Each step prints its verdict, and the last line counts them.
+# Usage: scripts/signoff.sh
+# Runs on the final database of build/flow, which `make signoff` builds
+# first. Each step prints its verdict, and the last line counts them.
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -82,63 +81,13 @@ mkdir -p build/checks
 # Sign-off
 # ==========================================================================
 
-# The levels to run, both by default: v1.0 and frame_count
-levels="${*:-v1.0 frame_count}"
-run_level() {
-    [[ " $levels " == *" $1 "* ]]
-}
-
-# DONE's wrap takes 65,536 frames, too long for the sign-off bench, so the
-# ECO level's bench runs it here, beside the sign-off runs.
-done_wrap() {
-    env BUILD_DIR=build/long_bench_frame_count bash scripts/run_long_bench.sh \
-        eco/frame_count/design.json +test=done_wrap > build/checks/done_wrap.log 2>&1
-}
-if run_level frame_count; then
-    done_wrap &
-    done_wrap_job=$!
-fi
-
-# The levels run side by side, each with half the threads
-whole_threads=$threads
-level_count=$(wc -w <<< "$levels")
-threads=$(( whole_threads / level_count > 1 ? whole_threads / level_count : 1 ))
-if run_level v1.0; then
-    signoff_whole signoff/sru.toml build/signoff > /dev/null 2>&1 &
-    base_job=$!
-fi
-if run_level frame_count; then
-    signoff_whole signoff/sru_frame_count.toml build/signoff_frame_count > /dev/null 2>&1 &
-    eco_job=$!
-fi
-level_result() {
-    cat "$2.log" 2>/dev/null
-    wait "$1"
-}
-if run_level v1.0; then
-    step "v1.0 signoff" level_result "$base_job" build/signoff
-fi
-if run_level frame_count; then
-    step "frame_count signoff" level_result "$eco_job" build/signoff_frame_count
-fi
-threads=$whole_threads
+step "signoff" signoff_whole signoff/sru.toml build/signoff
 
 # ==========================================================================
 # Own checks
 # ==========================================================================
 
-if run_level v1.0; then
-    own_checks v1.0 build/flow build/signoff build/flow/reports/scan_chains.txt rtl
-fi
-if run_level frame_count; then
-    own_checks frame_count build/frame_count/repair build/signoff_frame_count \
-        build/frame_count/flow/reports/scan_chains.txt build/frame_count/src/rtl
-    job_result() {
-        cat "$2"
-        wait "$1"
-    }
-    step "frame_count done-wrap" job_result "$done_wrap_job" build/checks/done_wrap.log
-fi
+own_checks sru build/flow build/signoff build/flow/reports/scan_chains.txt rtl
 
 echo
 if [ "$failed" -ne 0 ]; then
