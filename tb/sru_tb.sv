@@ -115,6 +115,7 @@ module sru_tb;
   int          errors    = 0;
   longint      cycle     = 0;
   longint      watchdog_limit = 100000;
+  real         period_ns      = 0.943;
 
   // Case files
   logic [79:0] frame_words [0:MAX_ENTRIES-1];
@@ -149,6 +150,7 @@ module sru_tb;
   bit          source_gaps   = 1'b0;
   bit          sink_random   = 1'b0;
   bit          sink_hold     = 1'b0;
+  bit          source_stop   = 1'b0;
   int          reg_width     = WIDTH_RESET;
   int          reg_height    = HEIGHT_RESET;
   bit          apb_lock      = 1'b0;
@@ -167,11 +169,9 @@ module sru_tb;
   // clk takes its period from +period_ns and alternates half periods that
   // differ by at most 1 ps (471 and 472 ps at 943 ps)
   initial begin
-    real period_ns;
     int  period_ps;
     int  low_ps;
 
-    period_ns = 0.943;
     void'($value$plusargs("period_ns=%f", period_ns));
     period_ps = $rtoi(period_ns * 1000.0 + 0.5);
     low_ps    = period_ps / 2;
@@ -246,6 +246,19 @@ module sru_tb;
       word[32*k +: 32] = dec_state;
     end
     return word;
+  endfunction
+
+  // Pulse width whose end lies at least margin ns from the edges of a clock
+  // of the given period, for a pulse that starts phase ns after an edge
+  function automatic real clear_of_edges(input real phase, input real width, input real period,
+                                         input real margin);
+    real offset;
+    offset = phase + width - period * $floor((phase + width) / period);
+    if (offset < margin)
+      return width + margin;
+    if (offset > period - margin)
+      return width - margin;
+    return width;
   endfunction
 
   // ==========================================================================
@@ -356,6 +369,67 @@ module sru_tb;
                      apb_low_edges + 1, apb_pready, apb_pslverr, apb_prdata));
   end
 
+  // An access cut by presetn gets no answer, and the port answers nothing
+  // until its own reset has acted, so apb_pready is 0 from the second pclk
+  // edge after presetn falls to the fourth edge after it rises. The first
+  // edge still sees a pready registered before the fall.
+  bit apb_pulse_watch = 1'b0;
+  int apb_pulse_edges = 0;
+  int apb_pulse_after = 0;
+
+  always @(negedge presetn) begin
+    if (judging) begin
+      apb_pulse_watch = 1'b1;
+      apb_pulse_edges = 0;
+      apb_pulse_after = 0;
+    end
+  end
+
+  always @(posedge pclk) begin
+    if (apb_pulse_watch) begin
+      if (apb_pulse_edges >= 1 && apb_pready !== 1'b0)
+        fail($sformatf("apb_pready %b, pslverr %b, prdata %08h at pclk edge %0d after presetn fell, %0d after it rose",
+                       apb_pready, apb_pslverr, apb_prdata, apb_pulse_edges + 1,
+                       presetn ? apb_pulse_after + 1 : 0));
+      apb_pulse_edges++;
+      if (presetn)
+        apb_pulse_after++;
+      if (apb_pulse_after >= 4)
+        apb_pulse_watch = 1'b0;
+    end
+  end
+
+  // The rst_n pulses of core_pulse are short, and the stream ports must
+  // still take nothing from the second clk edge after rst_n falls to the
+  // fourth edge after it rises, the last at which the core's reset acts
+  bit pulse_watch = 1'b0;
+  int pulse_edges = 0;
+  int pulse_after = 0;
+
+  always @(negedge rst_n) begin
+    if (judging && test_name == "core_pulse") begin
+      pulse_watch = 1'b1;
+      pulse_edges = 0;
+      pulse_after = 0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (pulse_watch) begin
+      if (pulse_edges >= 1 && s_axis_tvalid && s_axis_tready === 1'b1)
+        fail($sformatf("pixel accepted (tuser %b, tdata %03h) at clk edge %0d after rst_n fell, %0d after it rose",
+                       s_axis_tuser, s_axis_tdata, pulse_edges + 1, rst_n ? pulse_after + 1 : 0));
+      if (pulse_edges >= 1 && m_axis_tvalid === 1'b1 && m_axis_tready)
+        fail($sformatf("quad handed over (tuser %b, tlast %b) at clk edge %0d after rst_n fell, %0d after it rose",
+                       m_axis_tuser, m_axis_tlast, pulse_edges + 1, rst_n ? pulse_after + 1 : 0));
+      pulse_edges++;
+      if (rst_n)
+        pulse_after++;
+      if (pulse_after >= 4)
+        pulse_watch = 1'b0;
+    end
+  end
+
   always @(posedge pclk) begin
     if (!rst_n)
       pclk_edges_since_release <= 0;
@@ -454,14 +528,16 @@ module sru_tb;
     return 1 + source_random(8);
   endfunction
 
-  // Sends pixels first to last - 1, never beyond pixel_gate
+  // Sends pixels first to last - 1, never beyond pixel_gate. source_stop
+  // ends it at the next edge and leaves the last pixel on offer.
   task automatic source_run(input int first, input int last);
     int index;
     int gap;
+    bit taken;
 
     index = first;
     @(posedge clk);
-    while (index < last) begin
+    while (index < last && !source_stop) begin
       if (index >= pixel_gate) begin
         #HOLD s_axis_tvalid = 1'b0;
         @(posedge clk);
@@ -479,14 +555,19 @@ module sru_tb;
       s_axis_tdata  = pixel_words[index][9:0];
       s_axis_tlast  = pixel_words[index][10];
       s_axis_tuser  = pixel_words[index][11];
-      do
+      do begin
         @(posedge clk);
-      while (!(s_axis_tvalid && s_axis_tready === 1'b1));
-      pixel_time[index] = cycle;
-      index++;
-      pixels_sent = index;
+        taken = s_axis_tvalid && s_axis_tready === 1'b1;
+      end while (!taken && !source_stop);
+      if (taken) begin
+        pixel_time[index] = cycle;
+        index++;
+        pixels_sent = index;
+      end
     end
-    #HOLD s_axis_tvalid = 1'b0;
+    #HOLD;
+    if (!source_stop)
+      s_axis_tvalid = 1'b0;
   endtask
 
   // ==========================================================================
@@ -501,13 +582,21 @@ module sru_tb;
     while (apb_lock)
       @(posedge pclk);
     apb_lock = 1'b1;
+    @(posedge pclk);
+    #HOLD;
+    apb_phases(write, address, wdata, rdata, error, aborted, waits);
+    apb_lock = 1'b0;
+  endtask
+
+  // Setup phase from the current time on, then the access phase
+  task automatic apb_phases(input logic write, input logic [11:0] address,
+                            input logic [31:0] wdata, output logic [31:0] rdata,
+                            output logic error, output bit aborted, output int waits);
     rdata   = '0;
     error   = 1'b0;
     aborted = 1'b0;
     waits   = 0;
 
-    @(posedge pclk);
-    #HOLD;
     apb_psel    = 1'b1;
     apb_penable = 1'b0;
     apb_paddr   = address;
@@ -542,7 +631,6 @@ module sru_tb;
     #HOLD;
     apb_psel    = 1'b0;
     apb_penable = 1'b0;
-    apb_lock    = 1'b0;
   endtask
 
   task automatic apb_write(input logic [11:0] address, input logic [31:0] data,
@@ -1479,6 +1567,92 @@ module sru_tb;
     reg_height = HEIGHT_RESET;
   endtask
 
+  // Frame 1 is cut in mid-traffic by rst_n pulses of 0.3 to 2.5 clk cycles,
+  // and its first pixel is offered again as rst_n rises. WIDTH and HEIGHT
+  // are back at their reset values by then, so the pixel opens a frame of
+  // 976 x 1080, which STATUS.FRAME_BUSY must show. Frame 1 is then sent
+  // again with its size written, and its first pixel abandons that frame
+  // with a framing error and starts frame 1 anew.
+  task automatic pulse_restarts(input int f1, input int pulses);
+    localparam int TARGETS [8] = '{1, 2, 3, 11, 12, 13, 14, 15};
+    int          first;
+    int          last;
+    int          target;
+    int          received;
+    int          sent;
+    real         phase;
+    real         width;
+    longint      release_cycle;
+    longint      wait_cycles;
+    longint      longest;
+    logic [31:0] data;
+    logic        error;
+
+    first   = pixel_start[f1];
+    last    = first + entry_pixels[f1];
+    longest = 0;
+    for (int k = 0; k < pulses; k++) begin
+      phase  = 0.12 + 0.1 * real'((3 * k) % 7);
+      width  = period_ns * (0.3 + 2.2 * real'((7 * k) % pulses) / real'(pulses - 1));
+      width  = clear_of_edges(phase, width, period_ns, 0.06);
+      target = quad_start[f1] + TARGETS[k % 8];
+
+      // Pulse in mid-traffic
+      fork
+        source_run(first, last);
+        begin
+          wait_quads(target);
+          repeat ((5 * k) % (3 * ch)) @(posedge clk);
+          #(phase);
+          received = quad_index - quad_start[f1];
+          sent     = pixels_sent - first;
+          rst_n       = 1'b0;
+          source_stop = 1'b1;
+          #(width) rst_n = 1'b1;
+          release_cycle = cycle;
+        end
+      join
+      source_stop = 1'b0;
+
+      // First pixel again as rst_n rises, or one edge after the fall when
+      // the pulse ends inside that cycle. A pixel taken at that edge met a
+      // ready loaded before the fall and belongs to the cut frame.
+      s_axis_tvalid = 1'b1;
+      s_axis_tdata  = pixel_words[first][9:0];
+      s_axis_tlast  = pixel_words[first][10];
+      s_axis_tuser  = pixel_words[first][11];
+      do
+        @(posedge clk);
+      while (!(s_axis_tvalid && s_axis_tready === 1'b1));
+      wait_cycles = cycle - release_cycle;
+      if (wait_cycles > longest)
+        longest = wait_cycles;
+      #HOLD s_axis_tvalid = 1'b0;
+
+      wait (!pulse_watch);
+      #HOLD quad_index = quad_start[f1];
+
+      // The restarted frame runs at the reset size
+      repeat (4) @(posedge pclk);
+      apb_read(STATUS, data, error);
+      if (error !== 1'b0 || data !== FRAME_BUSY)
+        fail($sformatf("core_pulse: %.3f ns pulse after %0d quads and %0d pixels: first pixel taken %0d cycles after the release, then STATUS %08h, pslverr %b, expected FRAME_BUSY alone",
+                       width, received, sent, wait_cycles, data, error));
+      reg_width  = WIDTH_RESET;
+      reg_height = HEIGHT_RESET;
+      write_size(f1);
+    end
+    $display("core_pulse: %0d rst_n pulses in frame 1, first pixel taken up to %0d cycles after each release",
+             pulses, longest);
+
+    // Frame 1 whole, after the framing error of its first pixel
+    source_run(first, last);
+    wait_quads(quad_total);
+    apb_check(STATUS, FRAME_ERROR, ALL_BITS, 1'b0);
+    apb_write(STATUS, FRAME_ERROR, 1'b0);
+    apb_check(STATUS, 32'h0, ALL_BITS, 1'b0);
+  endtask
+
   task automatic run_core_pulse();
     int f0;
     int f1;
@@ -1491,16 +1665,16 @@ module sru_tb;
 
     // Rest of frame 0 is discarded, then frame 1 with the kept set
     fork
-      source_run(0, pixel_total);
+      source_run(0, pixel_start[f1]);
       begin
         wait_quads(quad_start[f0] + 5);
         pulse_in_flight(f0, f1);
         pulse_before_access(f1);
-        write_size(f1);
-        pixel_gate = pixel_total;
       end
     join
-    wait_quads(quad_total);
+    write_size(f1);
+    pixel_gate = pixel_total;
+    pulse_restarts(f1, 24);
   endtask
 
   // ==========================================================================
@@ -1601,6 +1775,174 @@ module sru_tb;
       fail("apb_hold: the frame starts did not sweep across the coefficient writes");
   endtask
 
+  localparam logic [11:0] CUT_WORD = 12'h114;
+
+  logic [31:0] value_state = 32'h3C6E_F372;
+
+  // A value under the mask that differs from both given ones
+  function automatic logic [31:0] fresh_value(input logic [31:0] mask, input logic [31:0] one,
+                                              input logic [31:0] other);
+    logic [31:0] value;
+    do begin
+      value_state = xorshift(value_state);
+      value       = value_state & mask;
+    end while (value == (one & mask) || value == (other & mask));
+    return value;
+  endfunction
+
+  // presetn falls phase ns into the given access cycle of a write of
+  // cut_value to CUT_WORD, before pready, and rises width ns later. The next
+  // transfer is set up as presetn rises, so the first pclk edge after the
+  // release samples its setup phase.
+  task automatic presetn_cut(input logic [31:0] cut_value, input int access_cycle,
+                             input real phase, input real width,
+                             input logic write, input logic [31:0] wdata,
+                             output logic [31:0] rdata, output logic error,
+                             output bit aborted, output int waits);
+    while (apb_lock)
+      @(posedge pclk);
+    apb_lock = 1'b1;
+    @(posedge pclk);
+    #HOLD;
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_paddr   = CUT_WORD;
+    apb_pwrite  = 1'b1;
+    apb_pwdata  = cut_value;
+    @(posedge pclk);
+    #HOLD apb_penable = 1'b1;
+    if (access_cycle > 0) begin
+      @(posedge pclk);
+      #(phase);
+    end else begin
+      #(phase - HOLD);
+    end
+    if (apb_pready !== 1'b0)
+      fail($sformatf("apb_hold: write of %08h answered before presetn could cut it", cut_value));
+
+    presetn     = 1'b0;
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    #(width) presetn = 1'b1;
+    apb_phases(write, CUT_WORD, wdata, rdata, error, aborted, waits);
+    apb_lock = 1'b0;
+  endtask
+
+  // Each pulse cuts a write, and the transfers that follow are a write and
+  // a read of the same word, or a read first. A write answered OKAY must be
+  // read back, and a read must return what the word holds, the cut write
+  // having been performed once or not at all.
+  task automatic presetn_cuts(input int pulses);
+    logic [31:0] mask;
+    logic [31:0] current;
+    logic [31:0] cut_value;
+    logic [31:0] new_value;
+    logic [31:0] first_data;
+    logic [31:0] data;
+    logic        first_error;
+    logic        error;
+    bit          aborted;
+    int          waits;
+    int          access_cycle;
+    bit          read_first;
+    real         phase;
+    real         width;
+    int          written;
+    int          refused;
+    int          cut_kept;
+    int          longest;
+
+    mask = coef_mask(CUT_WORD);
+    wait_frame_idle();
+    apb_read(CUT_WORD, current, error);
+    current &= mask;
+    written  = 0;
+    refused  = 0;
+    cut_kept = 0;
+    longest  = 0;
+
+    for (int k = 0; k < pulses; k++) begin
+      // 0.2 to 1.9 pclk cycles, falls across the cycle
+      phase = 0.3 + 0.6 * real'((5 * k) % 8);
+      width = 1.0 + 8.5 * real'((11 * k) % pulses) / real'(pulses - 1);
+      width = clear_of_edges(phase, width, 5.0, 0.2);
+      access_cycle = k % 2;
+      read_first   = k % 3 == 1;
+      cut_value    = fresh_value(mask, current, current);
+      new_value    = fresh_value(mask, current, cut_value);
+
+      presetn_cut(cut_value, access_cycle, phase, width, !read_first, new_value,
+                  first_data, first_error, aborted, waits);
+      if (aborted)
+        fail("apb_hold: transfer set up as presetn rose was cut");
+      if (waits > longest)
+        longest = waits;
+
+      if (read_first) begin
+        apb_read(CUT_WORD, data, error);
+        data &= mask;
+        if (first_error !== 1'b0 || error !== 1'b0 || (first_data & mask) !== data
+            || (data !== current && data !== cut_value))
+          fail($sformatf("apb_hold: %.2f ns presetn %.2f ns into access cycle %0d of a write of %08h: read set up as it rose returned %08h (pslverr %b), the word then reads %08h (pslverr %b), %08h before the cut",
+                         width, phase, access_cycle, cut_value, first_data, first_error, data, error,
+                         current));
+        if (data === cut_value)
+          cut_kept++;
+        apb_write(CUT_WORD, new_value, 1'b0);
+        apb_check(CUT_WORD, new_value, mask, 1'b0);
+        current = new_value;
+        written++;
+      end else begin
+        apb_read(CUT_WORD, data, error);
+        data &= mask;
+        if (error !== 1'b0 || (first_error === 1'b0 && data !== new_value)
+            || (first_error !== 1'b0 && data !== current && data !== cut_value))
+          fail($sformatf("apb_hold: %.2f ns presetn %.2f ns into access cycle %0d of a write of %08h: write of %08h set up as it rose answered pslverr %b, the word then reads %08h (pslverr %b), %08h before the cut",
+                         width, phase, access_cycle, cut_value, new_value, first_error, data, error,
+                         current));
+        if (first_error === 1'b0)
+          written++;
+        else
+          refused++;
+        current = data;
+      end
+    end
+    $display("apb_hold: %0d presetn cuts: %0d writes after them performed, %0d refused, cut write kept in %0d of the reads first, up to %0d wait states",
+             pulses, written, refused, cut_kept, longest);
+  endtask
+
+  // presetn pulses with no access in flight, each followed by a read set
+  // up as presetn rises, of APB_STATUS or of CUT_WORD
+  task automatic presetn_idle(input int pulses);
+    logic [11:0] address;
+    logic [31:0] expected;
+    logic [31:0] data;
+    logic        error;
+    bit          aborted;
+    int          waits;
+    real         phase;
+    real         width;
+
+    apb_read(CUT_WORD, expected, error);
+    for (int k = 0; k < pulses; k++) begin
+      phase   = 0.4 + 0.5 * real'(k % 4);
+      width   = 1.0 + 8.5 * real'((3 * k) % pulses) / real'(pulses - 1);
+      width   = clear_of_edges(phase, width, 5.0, 0.2);
+      address = k % 2 == 0 ? APB_STATUS : CUT_WORD;
+      while (apb_lock)
+        @(posedge pclk);
+      apb_lock = 1'b1;
+      @(posedge pclk);
+      #(phase) presetn = 1'b0;
+      #(width) presetn = 1'b1;
+      apb_phases(1'b0, address, 32'h0, data, error, aborted, waits);
+      apb_lock = 1'b0;
+      if (aborted || error !== 1'b0 || data !== (address == APB_STATUS ? 32'h0 : expected))
+        fail($sformatf("apb_hold: read of 0x%03h set up as a %.2f ns presetn rose: pslverr %b, %08h",
+                       address, width, error, data));
+    end
+  endtask
+
   task automatic run_apb_hold();
     int f0;
     int r0;
@@ -1623,6 +1965,8 @@ module sru_tb;
 
     write_size(r0);
     race_frame_start(r0);
+    presetn_cuts(32);
+    presetn_idle(8);
   endtask
 
   // ==========================================================================
