@@ -39,7 +39,7 @@ SYNTH_HASH     := $(call hash_of,$(RTL) flow/synth.tcl,$(RTL) $(CLOCK_PERIOD_PS)
 FLOORPLAN_HASH := $(call hash_of,flow/common.tcl flow/floorplan.tcl flow/pins.tcl flow/scan.tcl $(SDC_FILE),$(STAGE_THREADS))
 PDN_HASH       := $(call hash_of,flow/common.tcl flow/pdn.tcl,$(STAGE_THREADS))
 PLACE_HASH     := $(call hash_of,flow/common.tcl flow/place.tcl flow/scan.tcl $(SDC_FILE),$(STAGE_THREADS))
-CTS_HASH       := $(call hash_of,flow/common.tcl flow/clock.tcl flow/cts.tcl $(SDC_FILE),$(STAGE_THREADS))
+CTS_HASH       := $(call hash_of,flow/common.tcl flow/clock.tcl flow/cts.tcl flow/cts_repair.tcl $(SDC_FILE),$(STAGE_THREADS))
 GRT_HASH       := $(call hash_of,flow/common.tcl flow/clock.tcl flow/grt.tcl $(SDC_FILE),$(STAGE_THREADS))
 DRT_HASH       := $(call hash_of,flow/common.tcl flow/drt.tcl,$(DRT_THREADS))
 ECO_HASH       := $(call hash_of,flow/common.tcl flow/clock.tcl flow/eco.tcl $(SDC_FILE),$(STAGE_THREADS))
@@ -109,6 +109,7 @@ $(BUILD)/5_cts.stamp: FORCE
 
 $(BUILD)/5_cts.odb: $(BUILD)/4_place.odb $(BUILD)/5_cts.stamp
 	$(call run,$(OPENROAD) flow/cts.tcl,5_cts)
+	$(call run,$(OPENROAD) flow/cts_repair.tcl,5_cts_repair)
 
 $(BUILD)/6_1_grt.stamp: FORCE
 	$(call stamp,$(GRT_HASH))
