@@ -344,28 +344,20 @@ The bound on the port registers is that of sign-off. The specification
 asks for 30 ps, against which section 6 gives the offset of each port
 group.
 
-13. Changes in release 1.1
-==========================
+13. Changes in release 1.0.1
+============================
 
-Release 1.1 adds one register, FRAME_COUNT at 0x018 in the ``clk``
-domain (read only, a write clears it), which the interface specification
-describes in sections 3.1, 3.6 and 4.2. Nothing else changes at the
-ports: the pins, their order and layers, the outline, the power grid,
-the keep-outs, the port budgets and the decoder bus stay those of
-release 1.0, and INFO still reads the same.
+Release 1.0.1 changes how the ports behave while a reset is on its way
+through its synchronizer. From the assertion of ``rst_n`` or ``presetn``
+until the domain reset clears, the domain's ports take no transfer: the
+APB port decides and answers no access, and ``s_axis_tready`` and
+``m_axis_tvalid`` fall at the first ``clk`` edge (specification, section
+6.2). A short reset pulse can therefore no longer let a transfer complete
+after the release with state that the reset then clears. The pins, their
+order and layers, the outline, the power grid, the keep-outs, the port
+budgets, the decoder bus and the register map stay those of release 1.0.
 
-The change is an ECO on the routed database of release 1.0. The new
-cells (the counters, the read path and their clock and scan connections)
-take free sites near ``u_ctrl``; the cells of release 1.0 that the
-changed logic no longer reads are removed, every other one keeps its place
-and master, and only the nets whose pins changed are routed again. The
-new flops hang on existing leaves of the ``clk`` tree and join the ``clk``
-scan chains, whose lengths change, so the scan pattern files of the chip
-must be made again from the 1.1 netlist. Where a leaf's new sinks lie
-far from its buffer, the repair round of the ECO drives them, with any
-other pin of that leaf over the clock slew bound, through a new clock
-buffer on the same leaf placed among them (twelve in run X8). The timing views and the
-netlist for the chip are built from the database of the ECO.
-
-Until the sign-off run of release 1.1 is recorded, the figures of this
-datasheet are those of release 1.0 named in section 1.
+The layout is a new run of the whole flow from the changed RTL, so every
+cell placement, the clock tree, the scan chains and the routing differ
+from release 1.0. The netlist, the timing views and the scan patterns of
+the chip must be made again from release 1.0.1.

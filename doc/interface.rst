@@ -76,7 +76,10 @@ Port                    Dir    Clock  Function
 ``scan_out[8:0]``       out    -      scan chain outputs
 ======================  =====  =====  ==============================================
 
-In functional operation ``scan_en`` and ``scan_mode`` are 0.
+In functional operation ``scan_en`` and ``scan_mode`` are 0. ``pclk`` runs
+at up to 200 MHz, at any ratio to ``clk``, and may stop while no access is
+in flight. A low pulse of any length on ``rst_n`` or ``presetn`` resets its
+domain fully (specification, section 6.2).
 
 2. Streams
 ==========
@@ -92,7 +95,9 @@ padding rows. With the source always valid and the sink always ready,
 consecutive pixels of a line are accepted exactly 3*CH cycles apart.
 Outside a frame every pixel is accepted and discarded until one with
 ``s_axis_tuser`` = 1 arrives, except while the previous frame drains.
-``s_axis_tready`` is 0 while the core is in reset.
+Outside a frame, while no frame drains, a pixel is accepted within two
+cycles of being offered. ``s_axis_tready`` is 0 from the first ``clk`` edge
+after ``rst_n`` asserts until the core reset has been released.
 
 2.2 Output
 ----------
@@ -101,8 +106,11 @@ A quad is transferred in a cycle in which ``m_axis_tvalid`` and
 ``m_axis_tready`` are both 1. Quads leave in raster order of their
 positions. While ``m_axis_tready`` is 0, quads in flight collect in the
 8-entry FIFO, and no slot starts unless the FIFO has room for every quad in
-flight and for its own, so no quad is ever lost. The input then stops, with
-``s_axis_tready`` at 0 once the input register is full.
+flight and for its own, so no quad is ever lost. The FIFO holds eight
+quads, the quad presented on ``m_axis`` included. The input then stops, with
+``s_axis_tready`` at 0 once the input register is full. ``m_axis_tvalid``
+is 0 from the first ``clk`` edge after ``rst_n`` asserts until the core
+reset has been released, and the quads in the FIFO are lost.
 
 2.3 Decoder bus
 ---------------
@@ -134,8 +142,6 @@ Address     Name              Access  Reset      Fields
 0x00C       HEIGHT            RW      1080       [10:0] H, 1 to 2040
 0x010       INFO              RO      CH         [3:0] CH
 0x014       APB_STATUS        RO      -          [0] CORE_RESET
-0x018       FRAME_COUNT       RO/WC   0          [15:0] DONE, [23:16] DROPPED,
-                                                 [31:24] ERRORS, section 3.6
 0x100       L1 weights        RW      none       section 3.3
 0x200       L2 weights        RW      none       section 3.3
 0x300       L3 weights        RW      none       section 3.3
@@ -147,10 +153,6 @@ APB_STATUS is held in the ``pclk`` domain. CORE_RESET is 1 while the APB
 side sees the core domain in reset. Every other register is in the ``clk``
 domain.
 
-FRAME_COUNT is added in release 1.1, and release 1.0 answers an access to
-0x018 with ``apb_pslverr`` = 1. Addresses 0x01C to 0x0FC are unmapped in
-both releases.
-
 3.2 Control and status
 ----------------------
 
@@ -160,7 +162,8 @@ pixel is taken while it is 1 is discarded whole (specification, section
 
 STATUS.FRAME_BUSY is 1 from the start of slot (0, 0) of a frame until the
 last quad of the frame has entered the output FIFO, or until an abandoned
-frame has drained. FRAME_ERROR is set on a framing error and FRAME_DROPPED
+frame has drained. An abandoned frame has drained when the quad of every
+slot that it started has entered the output FIFO. FRAME_ERROR is set on a framing error and FRAME_DROPPED
 when a frame is discarded under CTRL.UPDATE. Both are cleared by writing 1
 to them. When a set and a clear meet in one cycle, the set wins.
 
@@ -211,48 +214,16 @@ Weights and channel settings have no reset and keep their values through
 either reset. A write to them while STATUS.FRAME_BUSY is 1 completes with
 ``apb_pslverr`` = 1 and has no effect. Reads are allowed at any time.
 
-3.6 Frame counters
-------------------
-
-FRAME_COUNT is added in release 1.1. Its three fields count frame events,
-so that a driver which polls STATUS.FRAME_BUSY can tell how many frames
-ended between two polls, and how many were discarded or abandoned. The
-events are given in the following table.
-
-=========  =======  ==========================================================
-Field      Bits     Incremented in the ``clk`` cycle in which
-=========  =======  ==========================================================
-DONE       [15:0]   STATUS.FRAME_BUSY returns to 0 after a frame whose last
-                    quad entered the output FIFO. An abandoned frame is not
-                    counted.
-DROPPED    [23:16]  an event sets STATUS.FRAME_DROPPED (section 3.2), whether
-                    or not the flag is already 1
-ERRORS     [31:24]  an event sets STATUS.FRAME_ERROR (section 3.2), whether
-                    or not the flag is already 1
-=========  =======  ==========================================================
-
-Each field counts at most once a cycle, so two events in one cycle count
-once. A misplaced first pixel whose ``s_axis_tlast`` is also wrong gives
-two errors in two cycles, one that abandons the frame and one that refuses
-the pixel as the next frame's first (specification, section 4.3). A first
-pixel taken while CTRL.UPDATE is 1 counts as dropped whatever its
-``s_axis_tlast``, and not as an error. Each field counts modulo its width and wraps from its largest value
-to 0. DONE changes in the same cycle as FRAME_BUSY, so a read that returns
-FRAME_BUSY = 0 at the end of a frame also returns that frame in DONE.
-
-A write of any value to FRAME_COUNT (WC in the map) clears all three
-fields and completes with ``apb_pslverr`` = 0. When a count meets the
-write in one cycle, the count wins (section 4.2). Reads are allowed at any
-time and have no effect. ``rst_n`` clears the fields, and ``presetn``
-leaves them as they are.
-
 4. Access timing and outcomes
 =============================
 
 4.1 APB accesses
 ----------------
 
-An access to APB_STATUS completes in its first access cycle. An access to
+An access to APB_STATUS completes in its first access cycle once the
+crossing is idle. It waits up to one ``pclk`` cycle after a core-register
+access ends, and up to six when its setup phase is sampled at the first
+``pclk`` edge that sees ``presetn`` released. An access to
 any other register is passed to the core domain by a four-phase request and
 acknowledge. It is performed in one ``clk`` cycle after the synchronized
 request rises, and ``apb_pready`` rises a few ``pclk`` cycles later. The
@@ -275,12 +246,15 @@ WIDTH or HEIGHT written mid-frame      Accepted. The frame keeps its size and th
 CTRL.UPDATE set mid-frame              The frame completes. The next frame that
                                        starts while it is 1 is discarded.
 Status flag set and cleared together   The flag is set.
-FRAME_COUNT written in the cycle of a  The count wins. A field that counts in
-count (added in 1.1)                   that cycle reads 1 afterwards, and the
-                                       others read 0.
+CTRL.UPDATE written in the cycle in    The value before the write decides, and
+which slot (0, 0) would start          the frame is computed or discarded whole.
 Access while the core is in reset      ``apb_pslverr`` = 1, reads 0, no effect.
-Write in flight when ``rst_n``         ``apb_pslverr`` = 1. The write may or may
-asserts                                not have been performed.
+Access in flight when ``rst_n``        Completes normally if the core performed
+asserts                                it before the reset acted. Otherwise
+                                       ``apb_pslverr`` = 1, a read returns 0, and
+                                       a write may or may not have been
+                                       performed. A write never takes effect
+                                       after the reset has acted.
 Access starting within three ``pclk``  May still complete with
 cycles after ``rst_n`` is released     ``apb_pslverr`` = 1 and no effect.
 ``presetn`` asserted mid-access        No response. The access is performed once

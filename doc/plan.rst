@@ -172,7 +172,12 @@ The latency of a quad is counted from the arrival of the last pixel of its
 (r, c) ends at position (r+8, c+8). A real pixel arrives at its input
 handshake. A padding pixel arrives 3*CH cycles after the arrival of the
 slot before it in slot order, so that a padding slot counts as starting
-without delay. At most 72 cycles are allowed.
+without delay. At most 72 cycles are allowed, except in the following
+case. A first pixel kept after a framing error (section 4.3) waits in the
+input register until the abandoned frame has drained, so the quad of a
+1 x 1 frame that it starts can take up to 94 cycles at CH = 4 and 88 at
+CH = 3, with the sink always ready. Its field holds no other real pixel,
+and the padding slots after it count from its own arrival.
 
 The budget at CH = 4 is at most 11 cycles of waiting, 1 for the input
 register, 46 from the slot start to the output FIFO (section 3.6) and 1 for
@@ -278,9 +283,10 @@ before the slot of the erroneous pixel in slot order.
 While CTRL.UPDATE is 1, a pixel with ``s_axis_tuser`` = 1 that would start
 a frame starts a discarded frame instead. Its pixels are accepted and
 dropped up to the next pixel with ``s_axis_tuser`` = 1, no quad is output,
-and STATUS.FRAME_DROPPED is set. A discarded frame does not set
-STATUS.FRAME_BUSY, so coefficient writes are accepted during it. CTRL.UPDATE
-is sampled when slot (0, 0) would start. Software sets CTRL.UPDATE before it writes
+and STATUS.FRAME_DROPPED is set. Its pixels are not checked for framing
+errors. A discarded frame does not set STATUS.FRAME_BUSY, so coefficient
+writes are accepted during it. CTRL.UPDATE is sampled when slot (0, 0)
+would start. Software sets CTRL.UPDATE before it writes
 a new coefficient set and clears it afterwards, so no frame is computed
 from a partly written set.
 
@@ -294,15 +300,10 @@ by ``rst_n``.
 
 A frame-busy status bit is set when slot (0, 0) of a frame starts and
 cleared when the last quad of the frame enters the output FIFO, or when an
-abandoned frame has drained. A coefficient write while it is set completes
-with ``apb_pslverr`` = 1 and has no effect, so a frame never mixes old and
-new coefficients.
-
-Release 1.1 adds three frame counters beside the status flags, made as an
-ECO on the release 1.0 layout. DONE counts frames that complete, DROPPED
-the frames discarded under CTRL.UPDATE and ERRORS the framing errors. They
-are read together in FRAME_COUNT and cleared together by a write to it
-(interface specification, section 3.6).
+abandoned frame has drained. An abandoned frame has drained when the quad
+of every slot that it started has entered the output FIFO. A coefficient
+write while the bit is set completes with ``apb_pslverr`` = 1 and has no
+effect, so a frame never mixes old and new coefficients.
 
 6. Clocks, resets and test
 ==========================
@@ -325,8 +326,13 @@ Each reset is asserted asynchronously into a two-flop synchronizer on its
 own clock. Two more flops on the same clock follow the synchronizer, and
 their output resets every other flop of the domain synchronously. The
 assertion therefore reaches all logic on one clock edge and is timed like
-any other path. ``s_axis_tready`` and ``m_axis_tvalid`` are registers that
-this reset clears. With ``scan_mode`` = 1 each synchronizer passes its
+any other path. A low pulse of any length resets its domain fully.
+
+From the assertion until the domain reset clears, the ports of the domain
+take no transfer, so that none completes with state that the reset is
+about to clear. The APB port decides and answers no access, and
+``s_axis_tready`` and ``m_axis_tvalid`` fall at the first ``clk`` edge.
+Both stay registers. With ``scan_mode`` = 1 each synchronizer passes its
 reset input straight through.
 
 The behaviour of each domain under a reset of its own is listed in the
@@ -342,7 +348,8 @@ Reset            Effect
                  block discards pixels until a start of frame.
 ``presetn``      The APB port returns to idle. The core keeps running. An
                  access in flight is either performed once in the core or
-                 not at all, and the core acknowledges it as usual.
+                 not at all, and the core acknowledges it as usual. A new
+                 access waits until the core has finished it.
 ===============  ===========================================================
 
 The decoder stations have no reset and pass ``dec_in`` to ``dec_out`` in
@@ -355,8 +362,8 @@ While the core domain is in reset, an APB access to a core register
 completes with ``apb_pslverr`` = 1 and has no effect. The APB side sees the
 core's reset through a synchronizer, so an access that starts within three
 ``pclk`` cycles after the core reset is released may still get this
-response, and a write in flight when ``rst_n`` asserts may have been
-performed although it returns ``apb_pslverr`` = 1.
+response. An access in flight when ``rst_n`` asserts is given in the
+interface specification, section 4.2.
 
 6.4 Test
 --------
@@ -624,7 +631,8 @@ Padding rows                 70,848               66.8 us of 667 us blanking
 At CH = 3 a pixel waits at most 8 cycles for its slot, the input register
 takes 1, the chain from slot start to the output FIFO takes 43 (section
 3.6) and the output 1, so no quad takes more than 53 cycles against the
-limit of 72. The testbench measures 50 over every quad of the workload.
+limit of 72, apart from the kept first pixel of section 3.5. The testbench
+measures 50 over every quad of the workload.
 
 9.4 RTL freeze and outline
 --------------------------
@@ -639,6 +647,12 @@ Change                       Reason
 Held APB request taken into  Sign-off run W1: the register decode and read
 ``clk`` registers before     path started from ``pclk`` registers and missed
 the access (section 6.1)     the crossing's 943 ps bound by 15.5 ps.
+Ports refuse transfers       A ``presetn`` pulse shorter than two ``pclk``
+while a reset is on its      cycles let the next APB transfer complete with
+way (section 6.2)            the cut transfer's answer. A short ``rst_n``
+                             pulse could likewise let a pixel or a quad pass
+                             after the release that the core reset then
+                             cleared.
 ===========================  ================================================
 
 The outline is derived from the areas of the first routed run (run G4 in
