@@ -338,8 +338,8 @@ module sru_tb;
     end
   end
 
-  // pready may only end an access phase, so an access cut by presetn must
-  // never be answered later
+  // pready may only end an access phase, so it is 0 in every setup phase,
+  // and an access cut by presetn must never be answered later
   // The edge at which the master drops an access is left out, since pready
   // may already be high then, and so are the first four edges of a presetn,
   // which takes effect through its synchronizer.
@@ -358,6 +358,8 @@ module sru_tb;
     if (apb_reset_edges >= 3 && (presetn || apb_low_edges >= 4) && apb_was_idle && !apb_psel
         && apb_pready === 1'b1)
       fail("apb_pready is 1 with no access in progress");
+    if (apb_reset_edges >= 3 && presetn && apb_psel && !apb_penable && apb_pready === 1'b1)
+      fail($sformatf("apb_pready is 1 in the setup phase of an access to 0x%03h", apb_paddr));
   end
 
   // presetn reaches the port registers on its third pclk edge, so from the
@@ -397,6 +399,43 @@ module sru_tb;
       if (apb_pulse_after >= 4)
         apb_pulse_watch = 1'b0;
     end
+  end
+
+  // apb_pready rises at the sixth pclk edge after the first edge to see
+  // presetn high at the earliest, so edges 2 to 7 after every release,
+  // power-up included, must see it at 0. When the release lies within
+  // 0.5 ns of an edge, either edge may count as the first, and the check
+  // then ends at edge 6.
+  realtime pclk_rise_time     = 0.0;
+  realtime apb_release_time   = 0.0;
+  realtime apb_release_offset = 0.0;
+  bit      apb_release_watch  = 1'b0;
+  int      apb_release_edges  = 0;
+  int      apb_release_last   = 7;
+
+  always @(posedge presetn) begin
+    apb_release_time  = $realtime;
+    apb_release_watch = 1'b1;
+    apb_release_edges = 0;
+  end
+
+  always @(negedge presetn)
+    apb_release_watch = 1'b0;
+
+  always @(posedge pclk) begin
+    if (apb_release_watch) begin
+      apb_release_edges++;
+      if (apb_release_edges == 1) begin
+        apb_release_offset = apb_release_time - pclk_rise_time;
+        apb_release_last   = apb_release_offset < 0.5 || $realtime - apb_release_time < 0.5 ? 6 : 7;
+      end else if (apb_pready !== 1'b0) begin
+        fail($sformatf("apb_pready %b at pclk edge %0d after presetn rose %.2f ns after an edge",
+                       apb_pready, apb_release_edges, apb_release_offset));
+      end
+      if (apb_release_edges >= apb_release_last)
+        apb_release_watch = 1'b0;
+    end
+    pclk_rise_time = $realtime;
   end
 
   // The rst_n pulses of core_pulse are short, and the stream ports must
@@ -668,6 +707,76 @@ module sru_tb;
     else if (!expect_error && (data & mask) !== (expected & mask))
       fail($sformatf("APB read of 0x%03h: %08h, expected %08h under mask %08h",
                      address, data, expected, mask));
+  endtask
+
+  // An access, then an APB_STATUS read whose setup phase is the cycle after
+  // the access's last cycle
+  task automatic status_after(input logic write, input logic [11:0] address,
+                              input logic [31:0] wdata, output logic first_error,
+                              output logic [31:0] data, output logic error, output int waits);
+    logic [31:0] first_data;
+    bit          aborted;
+    int          first_waits;
+
+    while (apb_lock)
+      @(posedge pclk);
+    apb_lock = 1'b1;
+    @(posedge pclk);
+    #HOLD;
+    apb_phases(write, address, wdata, first_data, first_error, aborted, first_waits);
+    apb_phases(1'b0, APB_STATUS, 32'h0, data, error, aborted, waits);
+    apb_lock = 1'b0;
+  endtask
+
+  // presetn low from phase ns after a pclk edge for width ns, and a read
+  // set up as it rises, so the first edge to see the release samples its
+  // setup phase
+  task automatic read_at_release(input logic [11:0] address, input real phase, input real width,
+                                 output logic [31:0] data, output logic error,
+                                 output bit aborted, output int waits);
+    while (apb_lock)
+      @(posedge pclk);
+    apb_lock = 1'b1;
+    @(posedge pclk);
+    #(phase) presetn = 1'b0;
+    #(width) presetn = 1'b1;
+    apb_phases(1'b0, address, 32'h0, data, error, aborted, waits);
+    apb_lock = 1'b0;
+  endtask
+
+  // A release at least 1 ns from every pclk edge, for a pulse that starts
+  // phase ns after an edge
+  function automatic bit release_clear(input real phase, input real width);
+    real offset;
+    offset = phase + width - 5.0 * $floor((phase + width) / 5.0);
+    return offset >= 1.0 && offset <= 4.0;
+  endfunction
+
+  // presetn pulses of 0.2 to 1.9 pclk cycles whose releases lie 1 to 4 ns
+  // after an edge, each followed at once by an APB_STATUS read, which must
+  // take exactly six wait states
+  task automatic status_at_releases(input int pulses, input logic core_reset);
+    logic [31:0] data;
+    logic        error;
+    bit          aborted;
+    int          waits;
+    real         phase;
+    real         rise;
+    real         width;
+
+    for (int k = 0; k < pulses; k++) begin
+      phase = 0.4 + 0.5 * real'(k % 4);
+      rise  = 1.0 + 3.0 * real'(k) / real'(pulses - 1);
+      width = rise - phase;
+      if (width < 1.0)
+        width += 5.0;
+      if (k % 2 == 1 && width <= 4.5)
+        width += 5.0;
+      read_at_release(APB_STATUS, phase, width, data, error, aborted, waits);
+      if (aborted || error !== 1'b0 || data !== {31'h0, core_reset} || waits != 6)
+        fail($sformatf("APB_STATUS read set up as a %.2f ns presetn rose %.2f ns after a pclk edge: pslverr %b, %08h, %0d wait states, expected 0, CORE_RESET %b and six",
+                       width, rise, error, data, waits, core_reset));
+    end
   endtask
 
   // ==========================================================================
@@ -1240,6 +1349,10 @@ module sru_tb;
     apb_write(line1[43:32], ~line1[31:0] & mask1, 1'b1);
     apb_check(APB_STATUS, 32'h1, ALL_BITS, 1'b0);
 
+    // presetn pulses in core reset
+    status_at_releases(4, 1'b1);
+    apb_check(WIDTH, 32'h0, ALL_BITS, 1'b1);
+
     // Stray pixel offered in reset, taken and dropped after release
     @(posedge clk);
     #HOLD;
@@ -1377,6 +1490,7 @@ module sru_tb;
   endtask
 
   task automatic run_regs();
+    localparam logic [11:0] NEIGHBOURS [4] = '{WIDTH, INFO, 12'h018, APB_STATUS};
     logic [11:0] unmapped [$];
     logic [43:0] line;
     logic [31:0] mask;
@@ -1384,6 +1498,13 @@ module sru_tb;
     logic        error;
     bit          aborted;
     int          waits;
+    logic        write;
+    string       kind;
+    logic [11:0] address;
+    logic [31:0] wdata;
+    logic        expect_error;
+    logic        first_error;
+    int          expect_waits;
 
     // Reset values
     apb_check(CTRL, 32'h0, ALL_BITS, 1'b0);
@@ -1395,6 +1516,22 @@ module sru_tb;
     if (error !== 1'b0 || data !== 32'h0 || waits != 0)
       fail($sformatf("APB_STATUS: pslverr %b, %08h, %0d wait states, expected 0, 0 and none",
                      error, data, waits));
+
+    // APB_STATUS straight after another access, twice over for the phases
+    // of the two clocks. After a core register it waits one cycle for the
+    // crossing to fall idle, after APB_STATUS itself not at all.
+    for (int k = 0; k < 16; k++) begin
+      write        = k % 2 == 1;
+      kind         = write ? "write" : "read";
+      address      = NEIGHBOURS[(k / 2) % 4];
+      wdata        = address == WIDTH ? WIDTH_RESET : 32'h0;
+      expect_error = address == 12'h018 || (write && address != WIDTH);
+      expect_waits = address == APB_STATUS ? 0 : 1;
+      status_after(write, address, wdata, first_error, data, error, waits);
+      if (first_error !== expect_error || error !== 1'b0 || data !== 32'h0 || waits != expect_waits)
+        fail($sformatf("APB_STATUS straight after a %s of 0x%03h (pslverr %b): pslverr %b, %08h, %0d wait states, expected 0, 0 and %0d",
+                       kind, address, first_error, error, data, waits, expect_waits));
+    end
 
     // Coefficients, each bit in both values, and bits beyond each field
     write_coefficients(0);
@@ -1912,7 +2049,8 @@ module sru_tb;
   endtask
 
   // presetn pulses with no access in flight, each followed by a read set
-  // up as presetn rises, of APB_STATUS or of CUT_WORD
+  // up as presetn rises, of APB_STATUS or of CUT_WORD. An APB_STATUS read
+  // after a release clear of the edges takes six wait states.
   task automatic presetn_idle(input int pulses);
     logic [11:0] address;
     logic [31:0] expected;
@@ -1929,17 +2067,11 @@ module sru_tb;
       width   = 1.0 + 8.5 * real'((3 * k) % pulses) / real'(pulses - 1);
       width   = clear_of_edges(phase, width, 5.0, 0.2);
       address = k % 2 == 0 ? APB_STATUS : CUT_WORD;
-      while (apb_lock)
-        @(posedge pclk);
-      apb_lock = 1'b1;
-      @(posedge pclk);
-      #(phase) presetn = 1'b0;
-      #(width) presetn = 1'b1;
-      apb_phases(1'b0, address, 32'h0, data, error, aborted, waits);
-      apb_lock = 1'b0;
-      if (aborted || error !== 1'b0 || data !== (address == APB_STATUS ? 32'h0 : expected))
-        fail($sformatf("apb_hold: read of 0x%03h set up as a %.2f ns presetn rose: pslverr %b, %08h",
-                       address, width, error, data));
+      read_at_release(address, phase, width, data, error, aborted, waits);
+      if (aborted || error !== 1'b0 || data !== (address == APB_STATUS ? 32'h0 : expected)
+          || (address == APB_STATUS && release_clear(phase, width) && waits != 6))
+        fail($sformatf("apb_hold: read of 0x%03h set up as a %.2f ns presetn rose: pslverr %b, %08h, %0d wait states",
+                       address, width, error, data, waits));
     end
   endtask
 
@@ -1967,6 +2099,7 @@ module sru_tb;
     race_frame_start(r0);
     presetn_cuts(32);
     presetn_idle(8);
+    status_at_releases(8, 1'b0);
   endtask
 
   // ==========================================================================
