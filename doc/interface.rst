@@ -222,10 +222,12 @@ either reset. A write to them while STATUS.FRAME_BUSY is 1 completes with
 
 An access to APB_STATUS completes in its first access cycle once the
 crossing is idle. One whose setup phase directly follows the last cycle
-of a core-register access gets exactly one wait state. After a ``presetn``
+of a core-register access gets exactly one wait state, unless the core is
+in reset, where that access did not use the crossing. After a ``presetn``
 release ``apb_pready`` rises at the sixth ``pclk`` edge after the first
-edge to see the release at the earliest, so an access whose setup phase is
-sampled at that first edge gets exactly six wait states. An access to
+edge to see the release at the earliest, so an APB_STATUS access whose
+setup phase is sampled at that first edge gets exactly six wait states.
+An access to
 any other register is passed to the core domain by a four-phase request and
 acknowledge. It is performed in one ``clk`` cycle after the synchronized
 request rises, and ``apb_pready`` rises a few ``pclk`` cycles later. The
