@@ -344,20 +344,23 @@ The bound on the port registers is that of sign-off. The specification
 asks for 30 ps, against which section 6 gives the offset of each port
 group.
 
-13. Changes in release 1.0.1
-============================
+13. Changes after release 1.0
+=============================
 
-Release 1.0.1 changes how the ports behave while a reset is on its way
-through its synchronizer. From the assertion of ``rst_n`` or ``presetn``
-until the domain reset clears, the domain's ports take no transfer: the
-APB port decides and answers no access, and ``s_axis_tready`` and
-``m_axis_tvalid`` fall at the first ``clk`` edge (specification, section
-6.2). A short reset pulse can therefore no longer let a transfer complete
-after the release with state that the reset then clears. The pins, their
-order and layers, the outline, the power grid, the keep-outs, the port
-budgets, the decoder bus and the register map stay those of release 1.0.
+The RTL after release 1.0 changes how the ports behave while a reset is
+on its way through its synchronizer. From the assertion of ``rst_n`` or
+``presetn`` until the domain reset clears, the domain's ports take no
+transfer: the APB port decides and answers no access, and
+``s_axis_tready`` and ``m_axis_tvalid`` fall at the first ``clk`` edge
+(specification, section 6.2). A short reset pulse can therefore no longer
+let a transfer complete after the release with state that the reset then
+clears. The pins, their order and layers, the outline, the power grid,
+the keep-outs, the port budgets, the decoder bus and the register map
+stay those of release 1.0.
 
-The layout is a new run of the whole flow from the changed RTL, so every
-cell placement, the clock tree, the scan chains and the routing differ
-from release 1.0. The netlist, the timing views and the scan patterns of
-the chip must be made again from release 1.0.1.
+The layout of the changed RTL is a new run of the whole flow, so every
+cell placement, the clock tree, the scan chains and the routing will
+differ from release 1.0, and the netlist, the timing views and the scan
+patterns of the chip must be made again from it. That layout has not
+been signed off, and the figures of this datasheet are those of release
+1.0 named in section 1.

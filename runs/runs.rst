@@ -97,9 +97,20 @@ R4     be0da63    3   v1.0 final        -53.5     -527       10.0   0         0 
 X8     dc6cef4    3   ECO repair        -1.7      -          -31.4  -         1       65,419
 F15    dc6cef4    3   ECO final, GDS    -         -          -      -         -       65,419
 W14    dc6cef4    3   sign-off, stop    -1.7      -1.7       -31.4  -         -       65,419
+S7     57879d6    3   synthesis         -         -          -      -         -       66,490 cells (Yosys)
+P8     57879d6    3   placement         -47.1     -273       -      -         -       65,419 (10,690)
+C9     57879d6    3   clock tree, stop  -         -          -      -         -       65,419
+C10    57879d6    3   clock tree        -29.2     -190       5.1    -         -       65,419
+G9     57879d6    3   global route      -46.4     -845       9.8    0         -       65,419
+D6     57879d6    3   detailed route    -         -          -      -         0       65,419
+E15    57879d6    3   repair, stop      -45.2     -6,632     -      -         -       65,419
+R5     57879d6    3   repair, stop      -45.2     -6,632     -      0         0       65,419
 =====  =========  ==  ================  ========  =========  =====  ========  ======  ======================
 
 The records of the runs are:
+
+* ``reset_ports.rst``: S7, P8, C9, C10, G9, D6, E15 and R5, the mend of
+  the reset fault and the new layout run of its RTL.
 
 * ``synthesis_ch.rst``: S1 and S2, the cell counts and the choice of CH.
 * ``place_trial.rst``: P1 to P3, the scan enable trees, the worst paths and
@@ -223,3 +234,10 @@ The records of the runs are:
   started on F15 and the v1.0 final database; the landing came before it
   ended, and its row gives the ECO level's slack and the finish step's
   hold at FF (``eco_frame_count.rst`` section 14).
+  R5 is ``make signoff NUM_THREADS=8`` in a clean clone of 57879d6, the
+  RTL that mends the reset fault, with an empty build folder, started
+  again at 4ca19c0 after the tree stage (C9) stopped on signal 11 in
+  ``repair_design``; C10 is the tree stage with its repair in a session
+  of its own. E15, the first step of its repair stage, stopped on signal
+  11 in ``repair_timing``, and its slack is that of sign-off's extraction
+  of D6 before repair (``reset_ports.rst`` section 4).

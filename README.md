@@ -26,63 +26,62 @@ of the block is the integration datasheet
 
 ## Status
 
-**Release 1.1 (frame counter ECO): not signed off, not released.**
-Release 1.1 adds FRAME_COUNT at 0x018 (doc/interface.rst section 3.6) as
-an ECO on the v1.0 database: patches in eco/frame_count/ applied to a copy
-of the sources, a scripted stage on the v1.0 routed database, the route
-of the changed nets, and a repair round of the routed ECO at sign-off's
-extraction (`make eco-final`). Its function checks pass at the ECO level
-(bench, coverage, mutants, in CI too). Run R4, `make signoff` in a clean
-clone with an empty build folder on this session's machine, rebuilt the
-v1.0 database in about 3.5 hours (final picture byte-identical to F11's)
-and the ECO with R3's figures; its `make` was started again once after
-the global route, at the commit that adds the repair round, and then
-for each of two fixes of that round (runs/eco_frame_count.rst sections
-13 and 14). The repair round (X8) put the 36 clock pins over the slew
-bound, hung up to 165 um from their leaf buffers, behind 12 taps, sized
-the read path's copied cells (setup -58.6 ps before it) and added 14
-hold buffers. At sign-off's extraction of its result (F15), setup at SS
-misses by 1.7 ps on `u_ctrl.resp_error` and hold at FF by 31.4 ps on
-eight endpoints behind the taps, whose routed input nets came far later
-than their estimates; no register clock pin is over 55 ps at TT. A
-second pass of the round on F15 (X9) stopped on a crash of the resizer
-and was reverted. The sign-off run of F15 that `make signoff` started
-(W14) had not ended at this landing. At the ECO level it had passed 20
-checks, LVS, electrical, clocks (the clock slew at TT included), equiv,
-placement, grid, power and the function checks among them; slack is
-open with the figures above, and frozen failed only on the taps, which
-the frozen exceptions now list (frozen then passed 7 of 7 items alone).
-Routing and gatesim then passed too: sign-off's routing check of F15
-does not report the corner-spacing marker that the router's check of the
-spliced block keeps. At the v1.0 level every check that had ended passed.
-The ECO level's run ended `SIGNOFF FAIL` with 25 checks passed, DRC,
-mutants and goals among them, slack and record open, and frozen, routing
-and clocks failed only for the causes that this commit's frozen
-exceptions and pending list mend
-([runs/signoff_w14_frame_count.txt](runs/signoff_w14_frame_count.txt));
-no new run has confirmed them. The own checks of both levels had not
-ended. The misses stand in signoff/pending under
-`sru_frame_count:`, and [runs/eco_frame_count.rst](runs/eco_frame_count.rst)
-gives the causes, the trials and the runs (sections 6 to 14). These
-figures are of the runs named; the paragraph is of commit f38a837 and
-later.
+**The RTL at this commit is not signed off as a layout, and no release
+has been made from it.** Commit 57879d6 mends a fault of release 1.0: a
+`presetn` pulse shorter than about two `pclk` cycles reached the APB port
+only after its release, so the next transfer could complete with the cut
+transfer's answer (a write answered OKAY and lost, or a stale read), and a
+short `rst_n` pulse could likewise let a pixel or a quad pass after the
+release that the core reset then cleared. From the assertion of a reset
+until its domain reset clears, the domain's ports now take no transfer
+(doc/plan.rst section 6.2). The bench runs `apb_hold` and `core_pulse`
+cut transfers with short pulses and fail on the RTL of release 1.0, and
+the specification's corrections and additions of this commit are in
+doc/plan.rst and doc/interface.rst. On this RTL, signoff's function
+checks pass in CI (bench, coverage 100% of lines and 98.9% of branches,
+mutants with survivor 101 alone, as in release 1.0).
 
-**Released as v1.0 (commit 2736c52, annotated tag `v1.0`).** `make signoff
-NUM_THREADS=8` in a clean clone of that commit, on the build folder that
-run R1 had filled from synthesis by one `make signoff` of the same flow,
-ended `SIGNOFF PASS` with an empty pending list (run W9, 29 checks passed,
-five with nothing to judge; [runs/signoff_w9.txt](runs/signoff_w9.txt)),
-and the project's own checks all passed: layout, clock arrivals (29 of
-29), four-state runs on the RTL and the routed netlist, scan flush of nine
-chains, the bus table, the views and their check. `signoff run
-signoff/sru.toml --release` then ended `SIGNOFF PASS` too (run W10,
+The layout of this RTL is a new run of the whole flow, R5 (`make signoff
+NUM_THREADS=8` in a clean clone with an empty build folder, started at
+57879d6 and again at 4ca19c0). It reached the routed database with no
+violation (detailed route D6: 19,646 violations after the first
+iteration, 0 after the ninth) and stopped in the first step of the
+repair stage, where `repair_timing` ended on signal 11 in the global
+router's database callback during its first cell swap (setup at
+sign-off's extraction -45.2 ps on 43 endpoints). Trials in sessions of
+their own repeated the fault with and without the route guides and with
+placement estimates; its cause in the tool was not found. The tree stage
+had stopped on another signal 11 in `repair_design`, which a session of
+its own for the repair mends (flow/cts_repair.tcl). The stages, figures
+and trials are in [runs/reset_ports.rst](runs/reset_ports.rst); these
+figures are of R5, and this paragraph is of the commit that adds that
+record and later.
+
+**Released as v1.0 (commit 2736c52, annotated tag `v1.0`)**, with the
+reset fault above. `make signoff NUM_THREADS=8` in a clean clone of that
+commit, on the build folder that run R1 had filled from synthesis by one
+`make signoff` of the same flow, ended `SIGNOFF PASS` with an empty
+pending list (run W9, 29 checks passed, five with nothing to judge;
+[runs/signoff_w9.txt](runs/signoff_w9.txt)), and the project's own checks
+all passed: layout, clock arrivals (29 of 29), four-state runs on the RTL
+and the routed netlist, scan flush of nine chains, the bus table, the
+views and their check. `signoff run signoff/sru.toml --release` then
+ended `SIGNOFF PASS` too (run W10,
 [runs/signoff_w10.txt](runs/signoff_w10.txt)). The release record is
 [runs/release_1.0.rst](runs/release_1.0.rst); R1, W8 to W10 are in
 runs/closure.rst section 17, and every run is listed in
-[runs/runs.rst](runs/runs.rst). The figures below are those of W9 and of
-the project's own checks on F11 with W9's parasitics, unless a row names
-another run; they equal those of W7 on the lost F10, and the records are
-of the flow of d737d3c, unchanged at 2736c52.
+[runs/runs.rst](runs/runs.rst). The figures below are those of release
+1.0, from W9 and the project's own checks on F11 with W9's parasitics,
+unless a row names another run; no layout of the present RTL has such
+figures yet.
+
+The frame counter ECO (FRAME_COUNT at 0x018, planned as release 1.1)
+was stopped before its level passed sign-off (setup -1.7 ps and hold
+-31.4 ps at its last run, F15). It is outside the build and CI: its
+patches, scripts and sign-off configuration stay in eco/frame_count/,
+where they run at commit 46744af (`make eco-final` and `make signoff`
+there), and runs/eco_frame_count.rst records its runs. FRAME_COUNT is
+not in the design or the specification.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -109,7 +108,8 @@ of the flow of d737d3c, unchanged at 2736c52.
 
 ## Closed and open
 
-Closed at this commit:
+Closed at this commit (the layout and sign-off items are of release 1.0,
+whose RTL has the reset fault):
 
 * Specification, interface and review table; RTL of all nineteen units at
   CH = 3, frozen, with the crossing's held request taken into `clk`
@@ -142,59 +142,43 @@ Closed at this commit:
   the view check; and the mutant proof.
 * The bus plan, integration datasheet, macro power estimate and pin table
   in doc/, with figures from F11 and W9.
-
-* Release 1.1's patches (RTL, model, bench), its specification, the cone
-  patch script, the ECO stage and its make targets, and its sign-off
-  configuration with its own goals and frozen exceptions; the ECO level's
-  function checks pass, in CI too, and the v1.0 level's whole sign-off run
-  on the rebuilt database (W11, from rebuild R2 on a new machine) ended
-  `SIGNOFF PASS` with the figures of W9, and its own checks all passed.
+* The mend of the reset fault of release 1.0 in the RTL (57879d6), the
+  bench runs that fail without it (628dc88, ab5f7f9), and the
+  specification's corrections and additions; signoff's function checks
+  pass on it in CI.
 
 Open:
 
-* Release 1.1 is not signed off. On the routed ECO of the first stage
-  (F13, W12), setup missed by 113.3 ps, with slew, routing and LVS misses
-  where new flops sat under v1.0 wires (runs/eco_frame_count.rst sections
-  6 and 7). On the routed ECO of the second stage (F14), setup at SS
-  missed by 58.6 ps and hold at FF by 1.2 ps, and clock slew at TT
-  reached 200.8 ps on 31 register clock pins (sections 11 and 12). After
-  the first pass of the repair round (X8, F15), setup at SS misses by
-  1.7 ps and hold at FF by 31.4 ps on eight endpoints behind its taps
-  (section 14). A second pass (X9) stopped with signal 11 in the global
-  router's database callback during a cell swap of `repair_timing`, and
-  its cause was not found. The router's check of the spliced block
-  still leaves one corner-spacing marker on M3 between
-  `eco_fc_isolate_net_85` and `_001489_`, which neither the scratch
-  session nor sign-off's routing check of F15 (W14) reports. The misses
-  stand in signoff/pending under `sru_frame_count:`.
-* Findings 1 and 2 of the review of v1.0 are fixed (pinned stage threads,
-  run excerpts with relative paths); finding 3, one `make signoff` from
-  an empty build folder with each stage's time, is not met: R3 ran over two
-  sessions, and R4 (one session, its stage times in
-  runs/eco_frame_count.rst section 13) was started again after its global
-  route and twice in the ECO's repair round, with content stamps keeping
-  every finished stage; and 1.1 does not pass.
-* DONE's wrap is not reached by the twelve sign-off bench runs; it runs as
-  `+test=done_wrap` in scripts/signoff.sh (536 s) and passed there.
-* The flow from synthesis took about 3 h 45 min on R1's machine, 3 h on
-  R2's, about 6.5 hours on R3's (2.1 times R2's) and about 3.5 hours on
-  R4's; the ECO with its repair round took about 1 h 25 min more in R4.
+* The layout of the present RTL is not signed off. Run R5 stopped in the
+  first step of the repair stage on a fault of the tool (signal 11 in
+  `grt::GlobalRouter::addDirtyNet` from a cell swap of `repair_timing`,
+  runs/reset_ports.rst section 4), the fault that had stopped trial X9
+  of the frame counter ECO. The repair stage, its second round, the final
+  stage, the sign-off run and the project's own checks of that layout have
+  not run, and no release has been made from this RTL.
+* Finding 3 of the review of v1.0, one `make signoff` from an empty build
+  folder with each stage's time, is not met: R5 was started again after
+  the tree stage's fault and stopped in the repair stage. Its stage times
+  are in runs/reset_ports.rst section 4.
+* The flow from synthesis to the routed database took about 2 h 50 min
+  in R5 on this machine (the detailed route 7,016 s at 37.7 GB); the
+  v1.0 flow to the final database took about 3 h 45 min on R1's machine
+  and about 3.5 hours on R4's.
 * The delay cells of the first round's window step in front of four
   macros drove their clock pins at 60 to 69.4 ps of slew at TT (sign-off
   judges register clock pins only); the second round replaced them, and
-  no macro clock pin is over 55 ps on its estimates.
+  no macro clock pin is over 55 ps on its estimates (release 1.0).
 * The grid stage still builds a VDD strap of M8 over each VSS feed row;
   the repair stage moves them (runs/closure.rst section 11).
-* CI (`bash .ci/run` in a clean clone with an empty HOME) passed (ci: 9
-  passed, 0 failed) in 1,150 s on 84f8d58 on this session's machine, with
-  sign-off run W14 beside it, and in 1,022 s on 10727b6 beside R4's v1.0
-  repair rounds; on R3's slower machine it took 1,849 s. Later commits
-  change only records, README and signoff/pending, whose format
-  `signoff run --only lock` passed.
+* CI (`bash .ci/run` in a clean clone with an empty HOME) passed (ci: 7
+  passed, 0 failed) in 1,262 s on 016931c on this machine, with R5's
+  detailed route beside it. Later commits change only records, the
+  README, the specification and the tree stage of the flow, whose
+  placement stages CI runs unchanged.
 * The locked limits plan 100,000 cells, twice the 50,000 of the
   requirements, so signoff's size bar lies at 150,000 synthesized cells.
-  At the requirements' figure it would lie at 75,000, which the 66,020
-  cells of the synthesized design also meet.
+  At the requirements' figure it would lie at 75,000, which the 66,490
+  cells of the present RTL's synthesis (R5) also meet.
 
 Of the three mutants that survived before, two are now caught by the bench
 runs `core_pulse` and `apb_hold`. The third (101, the channel 2 compare of
@@ -221,25 +205,15 @@ bash scripts/ci.sh
 
 It runs the model self-test, the macro model test, the flow through global
 placement with signoff's function checks (lock, design, bench, coverage,
-mutants) of both levels, v1.0 and the frame counter ECO on its patched
-copy, beside it, `signoff run --early` on the placed database, the
-floorplan and scan check, and the proof of mutant 101, and closes with a
-passed/failed count. `.ci/run` calls it. On a clean clone of 8f52609 (before
-the proof was added) it passed in 35 minutes on 7 cores with the flow on 4
-threads, 30 of them in the flow. The CI run of the landing of ec6a819 (with
-the proof) passed in 30 minutes, and the last landing's in 883 s. With the
-ECO level's function checks added, a clean clone of 5174eb5 passed
-(`ci: 9 passed, 0 failed`) in 14 minutes here with the flow on 4 threads
-while an ECO route ran beside it; the function checks of both levels,
-on 6 and 5 cores, ended 3 minutes in, well inside the flow's 12, so the
-ECO level adds no time to CI on a machine of this size. With the flow's
-stages pinned at 8 threads, CI gives the function checks the other cores
-(7 here); a clean clone of 22795a5 passed (`ci: 9 passed, 0 failed`) in
-1,858 s on the present machine, whose cores are slower, with `make
-signoff` of run R3 on the same cores for its first 31 minutes: the flow
-through placement took 1,662 s of it.
+mutants) beside it on the cores that the flow leaves, `signoff run
+--early` on the placed database, the floorplan and scan check, and the
+proof of mutant 101, and closes with a passed/failed count. `.ci/run`
+calls it. A clean clone of 016931c with an empty HOME passed (`ci: 7
+passed, 0 failed`) in 1,262 s on this machine, with R5's detailed route
+beside it: the flow through placement took 1,160 s of it. Earlier
+landings took 883 s to 1,858 s, on machines of other speeds.
 
-The whole build and sign-off of both levels is one command:
+The whole build and sign-off is one command:
 
 ```
 make signoff NUM_THREADS=8
@@ -250,40 +224,23 @@ Makefile pins and counts in its stamp (`STAGE_THREADS`, 8, and 12 for the
 detailed route), because placement, the tree, routing and repair give
 other databases at other counts. `NUM_THREADS` sets only the threads of
 the checks and the sign-off runs, so a run with another count neither
-rebuilds a stage nor changes a result: with the Makefile of 4e5784d,
-`make -n final NUM_THREADS=3` computed other stamps for eight stages of
-the v1.0 build folder; with this one it computes the same ten, and
-`make final NUM_THREADS=3` ran no stage and left every stamp's content
-and date as it was.
+rebuilds a stage nor changes a result.
 
 It runs the flow to GDS (synthesis, floorplan, power grid, placement with
-scan, clock tree, global and detailed routing, the two repair rounds on
-the routed database, fill, GDS), then the frame counter ECO on that
-database (`make eco-final`: patched copy, its synthesis, the cone patch,
-the stage and the route of the changed nets in build/frame_count/flow,
-then the repair round of the routed ECO at sign-off's extraction, its
-route, fill and GDS in build/frame_count/repair), then `scripts/signoff.sh` for both levels: the whole
-`signoff run` and the project's own checks (floorplan and layout check,
-clock arrivals, four-state reset simulation, scan flush of every chain on
-the final netlist, table of long buses) and the hand-off views
-(`make views`) with their check. Each stage saves a database in build/flow
-and reruns only when the content of its inputs changes. In the second pass
-synthesis took 5 minutes, placement 20, the tree stage 21 and the global
-route 44 on 8 threads, and the detailed route 4 h 7 min on 12 threads
-(36.8 GB). The repair stage took 91 minutes on 8 threads (run E8:
-sign-off's extraction and repair in 13 minutes, a first scratch route of
-23 minutes at 19.4 GB, the router's check of the spliced block and four
-more attempts of 3 to 13 minutes each, and 12 minutes of extraction and
-timing of the result), its second round 40 minutes (run E12), and fill
-and GDS 1.6 minutes. The whole sign-off run W7 took 41 minutes (14.5 GB)
-on 10 cores. On the machine of release 1.0, run R1 of the same flow took 2.3
-minutes of synthesis, 10 of floorplan, grid and placement, 8.6 of the tree
-stage, 19 of global route, 88 of detailed route (12 threads, 36.8 GB), 50
-of the repair stage, 23 of its second round and 1.2 of the final stage;
-the whole sign-off run W9 took 24 minutes on 8 cores and the project's own
-checks 25 more.
-On the present machine the same stages take 2.1 times R2's time (run R3,
-runs/eco_frame_count.rst section 10).
+scan, clock tree and its repair in a session of its own, global and
+detailed routing, the two repair rounds on the routed database, fill,
+GDS), then `scripts/signoff.sh`: the whole `signoff run` and the
+project's own checks (floorplan and layout check, clock arrivals,
+four-state reset simulation, scan flush of every chain on the final
+netlist, table of long buses) and the hand-off views (`make views`) with
+their check. Each stage saves a database in build/flow and reruns only
+when the content of its inputs changes. On the machine of release 1.0,
+run R1 took 2.3 minutes of synthesis, 10 of floorplan, grid and
+placement, 8.6 of the tree stage, 19 of global route, 88 of detailed
+route (12 threads, 36.8 GB), 50 of the repair stage, 23 of its second
+round and 1.2 of the final stage; the whole sign-off run W9 took 24
+minutes on 8 cores and the project's own checks 25 more. R5's stage
+times on this machine are in runs/reset_ports.rst section 4.
 
 ## Layout of the repository
 
@@ -298,4 +255,5 @@ runs/eco_frame_count.rst section 10).
 | signoff/ | sign-off configuration, locked limits and pending list |
 | scripts/ | CI, sign-off driver, the project's own checks and the generators of document figures |
 | doc/ | specification, interface, design review, bus plan, integration datasheet |
+| eco/ | the frame counter ECO, outside the build and CI (it runs at 46744af) |
 | runs/ | table of runs, run records, sign-off excerpts and the layout pictures |
