@@ -122,8 +122,9 @@ at the first move of ``repair_timing`` (setup at sign-off's extraction
 This is the fault that stopped trial X9 of the frame counter ECO. Trials
 in sessions of their own on D6's database repeated it at the same move
 with the stage's commands, with every global-route guide removed first,
-with placement estimates in place of sign-off's parasitics, and with
-every register kept from resizing. With buffer moves alone
+with placement estimates in place of sign-off's parasitics, with
+``est::set_parasitics_src placement`` before the repair, and with every
+register kept from resizing. With buffer moves alone
 (``-sequence "buffer,split"``) it stopped on signal 11 in
 ``grt::GlobalRouter::getPinGridPositions`` from
 ``rsz::Resizer::makeBufferedNetGroute``, so the resizer takes its wires
