@@ -171,10 +171,9 @@ Open:
 * The grid stage still builds a VDD strap of M8 over each VSS feed row;
   the repair stage moves them (runs/closure.rst section 11).
 * CI (`bash .ci/run` in a clean clone with an empty HOME) passed (ci: 7
-  passed, 0 failed) in 1,262 s on 016931c on this machine, with R5's
-  detailed route beside it. Later commits change only records, the
-  README, the specification and the tree stage of the flow, whose
-  placement stages CI runs unchanged.
+  passed, 0 failed) in 1,148 s on a13f5ad on this machine, and in
+  1,262 s on 016931c with R5's detailed route beside it. Later commits
+  change only records.
 * The locked limits plan 100,000 cells, twice the 50,000 of the
   requirements, so signoff's size bar lies at 150,000 synthesized cells.
   At the requirements' figure it would lie at 75,000, which the 66,490
@@ -208,9 +207,9 @@ placement with signoff's function checks (lock, design, bench, coverage,
 mutants) beside it on the cores that the flow leaves, `signoff run
 --early` on the placed database, the floorplan and scan check, and the
 proof of mutant 101, and closes with a passed/failed count. `.ci/run`
-calls it. A clean clone of 016931c with an empty HOME passed (`ci: 7
-passed, 0 failed`) in 1,262 s on this machine, with R5's detailed route
-beside it: the flow through placement took 1,160 s of it. Earlier
+calls it. A clean clone of a13f5ad with an empty HOME passed (`ci: 7
+passed, 0 failed`) in 1,148 s on this machine: the flow through
+placement took 1,031 s of it. Earlier
 landings took 883 s to 1,858 s, on machines of other speeds.
 
 The whole build and sign-off is one command:
