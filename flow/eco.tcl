@@ -9,6 +9,34 @@ source $flow_dir/clock.tcl
 set threads $::env(NUM_THREADS)
 
 # ==========================================================================
+# Timing repair on a routed block
+# ==========================================================================
+
+# repair_timing takes its parasitics source from design_is_routed: once
+# every net has wires, it sets the source to detailed routing and opens an
+# incremental global route, whose callback then marks the nets of each
+# changed cell in a router that this session never filled. The first
+# sizing move then stops on signal 11 (grt::GlobalRouter::addDirtyNet from
+# dbInst::swapMaster). The repair here works on sign-off's SPEF and
+# estimates the nets that it changes from placement, as the comment on the
+# parasitics below says, so for the length of the command the kit's
+# design_is_routed answers 0 and the source stays at placement. The kit's
+# procedure is restored afterwards, also when the repair stops on an error.
+proc repair_on_estimates {args} {
+    if {[llength [info procs ::design_is_routed_kit]]} {
+        error "eco: repair_on_estimates is already running"
+    }
+    rename ::design_is_routed ::design_is_routed_kit
+    proc ::design_is_routed {args} { return 0 }
+    try {
+        return [repair_timing {*}$args]
+    } finally {
+        rename ::design_is_routed {}
+        rename ::design_is_routed_kit ::design_is_routed
+    }
+}
+
+# ==========================================================================
 # Sign-off's parasitics
 # ==========================================================================
 
@@ -902,7 +930,7 @@ foreach inst [$block getInsts] {
 # reason. Pin swaps, cloning and buffer removal would rewire nets that the
 # repair does not need to touch, so they stay off.
 repair_design -slew_margin 10 -max_utilization 80
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 80 \
+repair_on_estimates -setup -setup_margin 5 -repair_tns 100 -max_utilization 80 \
     -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 
 # ==========================================================================
@@ -1309,7 +1337,7 @@ if {[llength $hold_sinks]} {
         set hold_margin 15
     }
 }
-repair_timing -hold -hold_margin $hold_margin -max_utilization 80 -skip_buffer_removal
+repair_on_estimates -hold -hold_margin $hold_margin -max_utilization 80 -skip_buffer_removal
 if {[llength $hold_sinks]} {
     unset_clock_uncertainty -setup $hold_sinks
     unset_clock_uncertainty -hold $hold_sinks

@@ -50,7 +50,7 @@ proc eco_proc {name} {
     uplevel #0 [string range $eco_text [expr {$start + 1}] [expr {$end + 2}]]
 }
 foreach name {slack_figures slew_figures record_figures cell_state signal_net cell_nets
-              input_setup_slack output_setup_slack endpoint_slack} {
+              input_setup_slack output_setup_slack endpoint_slack repair_on_estimates} {
     eco_proc $name
 }
 
@@ -713,7 +713,7 @@ foreach corner {ff ss} {
         dict set hold_ends [get_full_name [get_property $path endpoint]] 1
     }
 }
-repair_timing -hold -hold_margin $hold_margin -max_utilization 80 -skip_buffer_removal
+repair_on_estimates -hold -hold_margin $hold_margin -max_utilization 80 -skip_buffer_removal
 if {[llength $margin_sinks]} {
     unset_clock_uncertainty -setup $margin_sinks
     unset_clock_uncertainty -hold $margin_sinks
