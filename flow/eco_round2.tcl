@@ -637,10 +637,15 @@ proc remove_tap {cell} {
     dict unset taps [$input getName]
     dict unset rewired_nets [$output getName]
     set tap_cells [lsearch -all -inline -not $tap_cells $cell]
+    # Destroying the cell disconnects its input from the tree net, which
+    # move_clock_pin has marked as well.
+    set marked [$input isDoNotTouch]
     $cell setDoNotTouch 0
     $output setDoNotTouch 0
+    $input setDoNotTouch 0
     odb::dbInst_destroy $cell
     odb::dbNet_destroy $output
+    $input setDoNotTouch $marked
 }
 
 set skew_moves {}
