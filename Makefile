@@ -44,6 +44,7 @@ GRT_HASH       := $(call hash_of,flow/common.tcl flow/clock.tcl flow/grt.tcl $(S
 DRT_HASH       := $(call hash_of,flow/common.tcl flow/drt.tcl,$(DRT_THREADS))
 ECO_HASH       := $(call hash_of,flow/common.tcl flow/clock.tcl flow/eco.tcl $(SDC_FILE),$(STAGE_THREADS))
 ECO2_HASH      := $(call hash_of,flow/common.tcl flow/clock.tcl flow/eco.tcl flow/eco_round2.tcl $(SDC_FILE),$(STAGE_THREADS))
+ECO3_HASH      := $(call hash_of,flow/common.tcl flow/clock.tcl flow/eco.tcl $(SDC_FILE),$(STAGE_THREADS) round 3)
 FINAL_HASH     := $(call hash_of,flow/common.tcl flow/final.tcl flow/gds.sh,$(STAGE_THREADS))
 
 define stamp
@@ -61,7 +62,7 @@ endef
 
 OPENROAD := env NUM_THREADS=$(STAGE_THREADS) openroad -exit -no_init -threads $(STAGE_THREADS)
 
-.PHONY: synth floorplan pdn place cts grt drt eco eco2 final check early signoff clean-flow FORCE
+.PHONY: synth floorplan pdn place cts grt drt eco eco2 eco3 final check early signoff clean-flow FORCE
 .DELETE_ON_ERROR:
 
 synth:     $(BUILD)/1_synth.v
@@ -73,6 +74,7 @@ grt:       $(BUILD)/6_1_grt.odb
 drt:       $(BUILD)/6_2_drt.odb
 eco:       $(BUILD)/6_3_eco.odb
 eco2:      $(BUILD)/6_4_eco.odb
+eco3:      $(BUILD)/6_5_eco.odb
 final:     $(BUILD)/6_final.gds
 
 # ==========================================================================
@@ -171,11 +173,37 @@ $(BUILD)/6_4_eco.odb: $(BUILD)/6_3_eco.odb $(BUILD)/6_4_eco.stamp
 	$(call run,env FLOW_BUILD=$(ECO2) ECO_STEP=finish $(OPENROAD) flow/eco.tcl,6_4_eco_finish)
 	cp $(ECO2)/6_3_eco.odb $@
 
+# The third round is the first one again (flow/eco.tcl), on the second
+# round's result at sign-off's extraction of it, in a folder of its own.
+# The second round has no sizing and no capture skew, and in R5 it left a
+# setup miss behind a launch register that its inputs kept from moving.
+ECO3 := $(BUILD)/eco3
+eco3_attempt = sh -c 'if [ -e $(ECO3)/eco_retry ]; then \
+	    env FLOW_BUILD=$(ECO3) ECO_STEP=route ECO_ATTEMPT=$(1) $(OPENROAD) flow/eco.tcl && \
+	    env FLOW_BUILD=$(ECO3) ECO_STEP=check ECO_ATTEMPT=$(1) $(OPENROAD) flow/eco.tcl; \
+	    else echo "eco3: attempt $(1) not needed"; fi'
+
+$(BUILD)/6_5_eco.stamp: FORCE
+	$(call stamp,$(ECO3_HASH))
+
+$(BUILD)/6_5_eco.odb: $(BUILD)/6_4_eco.odb $(BUILD)/6_5_eco.stamp
+	@rm -rf $(ECO3) && mkdir -p $(ECO3)
+	cp $(BUILD)/6_4_eco.odb $(ECO3)/6_2_drt.odb
+	$(call run,env FLOW_BUILD=$(ECO3) ECO_PARASITICS_IN=$(ECO2)/eco_parasitics_out ECO_STEP=repair $(OPENROAD) flow/eco.tcl,6_5_eco_repair)
+	$(call run,env FLOW_BUILD=$(ECO3) ECO_STEP=route ECO_ATTEMPT=1 $(OPENROAD) flow/eco.tcl,6_5_eco_route1)
+	$(call run,env FLOW_BUILD=$(ECO3) ECO_STEP=check ECO_ATTEMPT=1 $(OPENROAD) flow/eco.tcl,6_5_eco_check1)
+	$(call run,$(call eco3_attempt,2),6_5_eco_attempt2)
+	$(call run,$(call eco3_attempt,3),6_5_eco_attempt3)
+	$(call run,$(call eco3_attempt,4),6_5_eco_attempt4)
+	$(call run,$(call eco3_attempt,5),6_5_eco_attempt5)
+	$(call run,env FLOW_BUILD=$(ECO3) ECO_STEP=finish $(OPENROAD) flow/eco.tcl,6_5_eco_finish)
+	cp $(ECO3)/6_3_eco.odb $@
+
 $(BUILD)/6_final.stamp: FORCE
 	$(call stamp,$(FINAL_HASH))
 
 # final.tcl writes 6_final.odb, .def and .v; gds.sh streams the GDS.
-$(BUILD)/6_final.gds: $(BUILD)/6_4_eco.odb $(BUILD)/6_final.stamp
+$(BUILD)/6_final.gds: $(BUILD)/6_5_eco.odb $(BUILD)/6_final.stamp
 	$(call run,$(OPENROAD) flow/final.tcl,6_final)
 	$(call run,bash flow/gds.sh,6_final_gds)
 	$(call run,env IMAGE_STAGE=6_final $(OPENROAD) flow/image.tcl,6_final_image)
