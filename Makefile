@@ -45,6 +45,7 @@ DRT_HASH       := $(call hash_of,flow/common.tcl flow/drt.tcl,$(DRT_THREADS))
 ECO_HASH       := $(call hash_of,flow/common.tcl flow/clock.tcl flow/eco.tcl $(SDC_FILE),$(STAGE_THREADS))
 ECO2_HASH      := $(call hash_of,flow/common.tcl flow/clock.tcl flow/eco.tcl flow/eco_round2.tcl $(SDC_FILE),$(STAGE_THREADS))
 ECO3_HASH      := $(call hash_of,flow/common.tcl flow/clock.tcl flow/eco.tcl $(SDC_FILE),$(STAGE_THREADS) round 3)
+CLOCKVT_HASH   := $(call hash_of,flow/common.tcl flow/clock.tcl flow/macro_clock_vt.tcl $(SDC_FILE),$(STAGE_THREADS))
 FINAL_HASH     := $(call hash_of,flow/common.tcl flow/final.tcl flow/gds.sh,$(STAGE_THREADS))
 
 define stamp
@@ -62,7 +63,7 @@ endef
 
 OPENROAD := env NUM_THREADS=$(STAGE_THREADS) openroad -exit -no_init -threads $(STAGE_THREADS)
 
-.PHONY: synth floorplan pdn place cts grt drt eco eco2 eco3 final check early signoff clean-flow FORCE
+.PHONY: synth floorplan pdn place cts grt drt eco eco2 eco3 clockvt final check early signoff clean-flow FORCE
 .DELETE_ON_ERROR:
 
 synth:     $(BUILD)/1_synth.v
@@ -75,6 +76,7 @@ drt:       $(BUILD)/6_2_drt.odb
 eco:       $(BUILD)/6_3_eco.odb
 eco2:      $(BUILD)/6_4_eco.odb
 eco3:      $(BUILD)/6_5_eco.odb
+clockvt:   $(BUILD)/6_6_clock.odb
 final:     $(BUILD)/6_final.gds
 
 # ==========================================================================
@@ -199,11 +201,19 @@ $(BUILD)/6_5_eco.odb: $(BUILD)/6_4_eco.odb $(BUILD)/6_5_eco.stamp
 	$(call run,env FLOW_BUILD=$(ECO3) ECO_STEP=finish $(OPENROAD) flow/eco.tcl,6_5_eco_finish)
 	cp $(ECO3)/6_3_eco.odb $@
 
+# SRAM clocks that come too late for their window take faster flavours of
+# their own clock cells, which keeps every wire (flow/macro_clock_vt.tcl).
+$(BUILD)/6_6_clock.stamp: FORCE
+	$(call stamp,$(CLOCKVT_HASH))
+
+$(BUILD)/6_6_clock.odb: $(BUILD)/6_5_eco.odb $(BUILD)/6_6_clock.stamp
+	$(call run,$(OPENROAD) flow/macro_clock_vt.tcl,6_6_clock)
+
 $(BUILD)/6_final.stamp: FORCE
 	$(call stamp,$(FINAL_HASH))
 
 # final.tcl writes 6_final.odb, .def and .v; gds.sh streams the GDS.
-$(BUILD)/6_final.gds: $(BUILD)/6_5_eco.odb $(BUILD)/6_final.stamp
+$(BUILD)/6_final.gds: $(BUILD)/6_6_clock.odb $(BUILD)/6_final.stamp
 	$(call run,$(OPENROAD) flow/final.tcl,6_final)
 	$(call run,bash flow/gds.sh,6_final_gds)
 	$(call run,env IMAGE_STAGE=6_final $(OPENROAD) flow/image.tcl,6_final_image)
