@@ -18,7 +18,8 @@
 # stays only if the paths into and out of the macros below keep 5 ps of
 # setup and of hold, and those of the registers below keep 5 ps or, where
 # they had less, what they had. The timing is sign-off's extraction of the
-# third round's result.
+# third round's result. Port registers that come too late for the
+# specification's port budget get the same walk (second part).
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/common.tcl
@@ -236,6 +237,109 @@ foreach inst $late {
 if {![llength $late]} {
     puts $report "  none"
 }
+
+# ==========================================================================
+# Port registers
+# ==========================================================================
+
+# The specification's port budget counts from the mean clock arrival:
+# every register on a path from an input or to an output (the clock ports
+# and the resets left out, as the project's clock check counts them) within
+# 30 ps of the mean at SS and at FF. A register later than 28 ps gets the
+# same walk up its clock path, while it stays later than 28 ps, and a swap
+# stays only if no port register below the cell ends further than 28 ps
+# from the mean, or further than it was, and the slacks of the registers
+# below keep 5 ps or what they had.
+set port_bound 28.0
+proc register_offset {inst corner} {
+    global means
+    return [expr {[clock_arrival_ps [pin_name [$inst findITerm CLK]] $corner] - [dict get $means $corner]}]
+}
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set inputs [lmap port [all_inputs] {
+    set name [get_full_name $port]
+    expr {$name in $clock_ports || $name in {rst_n presetn} ? [continue] : $port}
+}]
+# The ports are those of the functional mode, as sign-off's modes and the
+# project's check hold the test inputs; the case analysis is lifted again
+# so that the slacks below keep the shift paths.
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+set port_registers {}
+foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
+                  [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+    # odb keeps the escapes of bus brackets in instance names
+    set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name $cell]]]
+    if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    # Registers of pclk have their own mean and are left alone
+    if {[clock_arrival_ps [pin_name [$inst findITerm CLK]] ss] eq ""} continue
+    dict set port_registers [$inst getName] $inst
+}
+unset_case_analysis [get_ports {scan_en scan_mode}]
+puts $report ""
+puts $report "Port registers of clk later than $port_bound ps after the registers' mean (offsets in ps at SS and FF)"
+set late_ports 0
+dict for {name inst} $port_registers {
+    if {[register_offset $inst ss] <= $port_bound && [register_offset $inst ff] <= $port_bound} continue
+    incr late_ports
+    set before [list [register_offset $inst ss] [register_offset $inst ff]]
+    set net [[$inst findITerm CLK] getNet]
+    set swapped {}
+    while {[register_offset $inst ss] > $port_bound || [register_offset $inst ff] > $port_bound} {
+        set driver [net_driver $net]
+        if {$driver eq ""} break
+        set cell [$driver getInst]
+        set old [[$cell getMaster] getName]
+        if {![regexp {^(BUF|ICG)} $old -> kind]} break
+        set sinks [sinks_below $net]
+        set others [lmap sink $sinks {expr {[[$sink getMaster] isBlock] ? [continue] : $sink}}]
+        if {[llength $others] > $max_others || [llength $others] < [llength $sinks]} break
+        set ports [lmap sink $others {expr {[dict exists $port_registers [$sink getName]] ? $sink : [continue]}}]
+        set worst_before 0.0
+        foreach port $ports {
+            foreach corner {ss ff} {
+                set worst_before [expr {max($worst_before, abs([register_offset $port $corner]))}]
+            }
+        }
+        lassign [cone_slacks $others] others_setup others_hold
+        set new [slvt_flavour $old]
+        set input [[$cell findITerm [expr {$kind eq "ICG" ? "CLK" : "A"}]] getNet]
+        if {$new ne "" && [same_footprint $old $new]} {
+            replace_cell [get_cells [plain_name [$cell getName]]] [lindex [get_lib_cells */$new] 0]
+            lassign [cone_slacks $others] after_setup after_hold
+            set worst_after 0.0
+            foreach port $ports {
+                foreach corner {ss ff} {
+                    set worst_after [expr {max($worst_after, abs([register_offset $port $corner]))}]
+                }
+            }
+            if {$worst_after <= max($port_bound, $worst_before)
+                && $after_setup >= min($margin, $others_setup) && $after_hold >= min($margin, $others_hold)} {
+                lappend swapped "[$cell getName] $old -> $new ([llength $others] registers below)"
+                dict set swaps [$cell getName] [list $old $new]
+            } else {
+                replace_cell [get_cells [plain_name [$cell getName]]] [lindex [get_lib_cells */$old] 0]
+                break
+            }
+        }
+        set net $input
+    }
+    set after [list [register_offset $inst ss] [register_offset $inst ff]]
+    puts $report [format "  %-48s %+6.1f %+6.1f -> %+6.1f %+6.1f" [plain_name $name] {*}$before {*}$after]
+    foreach line $swapped {
+        puts $report "      $line"
+    }
+}
+if {!$late_ports} {
+    puts $report "  none"
+}
+puts $report ""
 puts $report "Cells swapped: [dict size $swaps]"
 close $report
 
