@@ -83,12 +83,22 @@ C10    clock tree            237+482   -29.2     -190       +5.1
 G9     global route          1,318     -46.4     -845       +9.8   no overflow, 15.95% of tracks
 D6     detailed route        7,016     -         -          -      0 violations, 37.7 GB
 E15    repair stage, stop    290       -45.2     -6,632     -      signal 11 in ``repair_timing``
+E16    repair, first round   3,230     -19.1     -          +3.1   360 cells added, 809 nets routed
+E17    second round, stop    290       -         -          -      ODB-0372 in ``remove_tap``
+E18    second round          1,180     -6.5      -          +3.2   120 SLVT swaps, 55 nets routed
+E19    third round           910       +5.2      -          +3.6   11 cells added, 27 nets routed
+E20    clock flavours        150       +5.2      -          +3.6   9 clock cells to SLVT
+F18    fill, GDS, picture    81        -         -          -
 =====  ====================  ========  ========  =========  =====  ==============================
 
 P8's placement picture is ``runs/img/place_r5.png`` (made by
 ``flow/image.tcl``). The detailed route counted 19,646, 2,838, 2,029, 83, 13, 12, 11, 11 and
 0 violations over its nine iterations (D4 of release 1.0 ended after
-seven).
+seven). From E16 on, WNS and Hold are at sign-off's extraction of each
+stage's routed result (setup at SS, hold at FF, as the stage's report
+gives them); the times of E16, E18 and E19 add their repair, scratch
+route, check and finish steps. E16 and E17 ran at 2935b5e, E18 at
+02cc8b4, E19 at d1b120b and E20 at 45c4e30 (section 6).
 
 C9 stopped in the first iteration of ``repair_design`` after the tree:
 
@@ -131,14 +141,127 @@ register kept from resizing. With buffer moves alone
 from a global route that this session never made. With a global route
 run in the session first, ``repair_timing`` stopped instead on RSZ-0074
 (no tree from the global routes for a net). A cell swap by the database
-alone, outside the resizer, does not fault. The cause in the tool was
-not found.
+alone, outside the resizer, does not fault. Section 5 gives the cause.
 
-5. Not run
-==========
+5. The repair stage's fault
+===========================
 
-The repair stage and its second round, the final stage, sign-off's
-whole run and the project's own checks of R5's layout did not run. R5's
-build folder keeps every stage up to the detailed route with content
-stamps, so ``make signoff`` continues from the repair stage once its
-fault is avoided.
+A debugger on the four-minute reproduction of E15 (breakpoints on the
+registration of block callbacks) showed that the global router's
+database callback (``grt::GRouteDbCbk``) was registered by the guard of
+incremental parasitics that ``repair_setup`` opens, and not by
+``read_db`` or ``repair_design``. The guard opens an incremental global
+route when the parasitics source is global or detailed routing. The
+body of the tool's ``repair_timing`` (read with ``info body``) sets that
+source to detailed routing whenever ``design_is_routed`` answers 1, that
+is once every net has wires. The router had no nets in that session, so
+the first sizing move's callback (``addDirtyNet``) dereferenced a net
+that the router did not hold. The command set the source after any
+setting made before it, which is why ``est::set_parasitics_src
+placement`` did not help. D6 is the first database of this project on
+which every net is routed; the databases of release 1.0's repair stage
+answered 0.
+
+Commit 2935b5e adds ``repair_on_estimates`` to ``flow/eco.tcl``: for the
+length of the command ``design_is_routed`` answers 0, and the tool's
+procedure is restored afterwards, also on an error. The source then
+stays at placement, which is what the stage intends: it repairs at
+sign-off's SPEF and estimates the nets that it changes from placement.
+Both repairs of the first round and the hold repair of the second use
+it. The reproduction then repaired setup from -45.2 to -28.5 ps and hold
+to +5.2 ps without a fault.
+
+6. Repair rounds and the SRAM clock step
+========================================
+
+``make signoff`` went on from R5's build folder at 2935b5e, and its
+stamps kept every stage up to the detailed route.
+
+* E16, the first round: sizing took setup at SS from -45.2 to -28.5 ps
+  (64 cells resized, 61 of them to a faster flavour, 19 buffers), launch
+  skew moved 18 registers ahead of a clock delay cell, five registers
+  took delay cells in front of their clock pins, macro and port clock
+  windows took 54 delay cells, and hold repair added 227 buffers. The
+  scratch route of the 809 changed nets left 30, 15, 2 and 0 markers at
+  those nets over four attempts. At sign-off's extraction of the result:
+  setup -19.1 ps on 8 endpoints, hold at FF +3.1 ps.
+* E17, the second round, stopped on ODB-0372: ``remove_tap`` destroyed a
+  tap that launch skew had tried and undone while its input was still on
+  a do-not-touch tree net. Commit 02cc8b4 unmarks that net for the
+  destroy.
+* E18, the second round again: 120 cells on paths within 10 ps took
+  their SLVT flavour, two registers moved onto taps, six macro clock
+  nets took another cell, and hold repair added 17 buffers. At sign-off's
+  extraction: setup -6.5 ps on one endpoint
+  (``u_l3.u_mac.result_q[0][20]``, a 32-cell path all in SLVT, launched
+  43 ps after its capture clock), hold at FF +3.2 ps. F16 and W15 below
+  are of this result.
+* E19, the third round (commit d1b120b, ``make eco3``), runs the first
+  round's procedure again on E18's result at its extraction: the launch
+  register and two others moved ahead of a delay cell, the capture
+  register took two delay cells, hold repair added 3 buffers, and the 27
+  changed nets routed with no marker. At sign-off's extraction: setup
+  +5.2 ps, hold at FF +3.6 ps.
+* E20, the clock flavour step (commits 1dcee18 and 45c4e30, ``make
+  clockvt``, ``flow/macro_clock_vt.tcl``). Sign-off's clocks check passed
+  on E19's final database (W16), but the project's clock check put the
+  two macros of L3 bank 1 4.4 and 5.2 ps ahead of the registers' mean at
+  FF, against the specification's 10 to 40 ps, and one port register
+  (``u_l4.u_mac.accumulate_q[1][17]``, the last flop of scan chain 6 before
+  ``scan_out[6]``) 31.2 ps after the mean at SS, against 30 ps. The step
+  walks up the clock path of each and gives the clock buffers and clock
+  gates on it the SLVT flavour of the same cell, which keeps every wire,
+  while the paths into and out of the cells below keep their slack. At
+  the extraction of E19's result it moved L3 bank 1 to 37.1/9.8 ps
+  (``u_ram_hi``) and 37.9/10.6 ps (``u_ram_lo``) ahead at SS/FF with eight
+  swaps, and the port register to +27.7 ps at SS with one BUFx12 over ten
+  registers. The walk above ``u_ram_hi`` stopped below the leaf buffer that
+  it shares with registers, whose swap would have put the macros more than
+  38 ps ahead at SS, so ``u_ram_hi`` stays 0.2 ps short of the window at FF
+  (section 8). The worst slacks stayed +5.2 ps (setup, SS) and +3.6 ps
+  (hold, FF).
+
+7. Sign-off
+===========
+
+* W15, the whole sign-off run of F16 (E18's final database), ended
+  ``SIGNOFF FAIL`` on slack (setup -6.5 ps on one endpoint, as E18's
+  figure) and on the record of figures (cell area and excepted endpoints
+  differ from release 1.0's record); its other 27 checks passed.
+* W16, on F17 (E19), passed 28 checks and failed only on the record
+  (setup +5.2 ps, hold +3.0 ps at FF). Of the project's own checks, the
+  clock check failed on the two macros of L3 bank 1 and on one port
+  register, which E20 then treated; W16 was stopped during the scan
+  flush.
+* W17, ``make signoff`` with ``RECORD=1`` on the final database of E20's
+  first version (1dcee18, the SRAM part alone), was stopped during the
+  whole sign-off run when 45c4e30 added the port register part.
+* W18, ``make signoff NUM_THREADS=8`` with ``RECORD=1`` at 45c4e30 on F18:
+  ``SIGNOFF PASS``, 28 checks passed, six with nothing to judge
+  (``runs/signoff_w18.txt``); setup +5.2 ps at SS (+159.8 at TT, +206.5 at
+  FF), hold +3.0 ps at FF (+11.9 at TT, +16.5 at SS), clock slew 52.9 ps
+  at TT, port skew at most 27.7 ps, IR drop 1.32% (VDD) and 1.80% (VSS),
+  74.1 mW. Its figures are in ``runs/signoff.csv`` (7c448ec). The
+  project's own checks: 8 of 9 passed (layout, four-state runs on the RTL
+  and the routed netlist, scan flush of nine chains, bus table, views and
+  their check); the clock check failed on one of its 29 items, the SRAM
+  ``u_l3.u_linebuf.u_bank1.u_ram_hi`` 9.8 ps ahead of the registers' mean
+  at FF (10 to 40 ps wanted).
+* W19, ``signoff run signoff/sru.toml --release`` at 7c448ec on the same
+  database: ``SIGNOFF PASS``, 29 checks passed (the record of figures
+  among them), five with nothing to judge (``runs/signoff_w19.txt``).
+
+8. Not met and open
+===================
+
+* The SRAM ``u_l3.u_linebuf.u_bank1.u_ram_hi`` is 9.8 ps ahead of the
+  registers' mean at FF in F18, 0.2 ps short of the specification's 10 to
+  40 ps; the project's clock check fails on it. Taking a balance delay
+  cell out of its clock path needs a new route of those nets, which was
+  not run.
+* Finding 3 (one uninterrupted ``make signoff`` from an empty build
+  folder) is not met: R5 continued from its build folder after each of
+  the flow commits 2935b5e, 02cc8b4, d1b120b, 1dcee18 and 45c4e30.
+* The repair on the routed database needed three rounds on this layout,
+  where release 1.0's needed two; on this machine the three rounds, the
+  clock step and the final stage took about 1 h 35 min.

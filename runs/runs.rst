@@ -104,13 +104,27 @@ C10    57879d6    3   clock tree        -29.2     -190       5.1    -         - 
 G9     57879d6    3   global route      -46.4     -845       9.8    0         -       65,419
 D6     57879d6    3   detailed route    -         -          -      -         0       65,419
 E15    57879d6    3   repair, stop      -45.2     -6,632     -      -         -       65,419
-R5     57879d6    3   repair, stop      -45.2     -6,632     -      0         0       65,419
+R5     57879d6    3   sign-off          +5.2      0          3.0    0         0       65,419
+E16    57879d6    3   repair round 1    -19.1     -          3.1    -         0       65,419
+E17    57879d6    3   round 2, stop     -19.1     -          3.1    -         -       65,419
+E18    57879d6    3   repair round 2    -6.5      -6.5       3.2    -         0       65,419
+F16    57879d6    3   final, GDS        -         -          -      -         -       65,419
+W15    57879d6    3   sign-off          -6.5      -6.5       -      -         0       65,419
+E19    57879d6    3   repair round 3    +5.2      0          3.6    -         0       65,419
+F17    57879d6    3   final, GDS        -         -          -      -         -       65,419
+W16    57879d6    3   sign-off          +5.2      0          3.0    -         0       65,419
+E20    57879d6    3   clock flavours    +5.2      0          3.6    -         -       65,419
+F18    57879d6    3   final, GDS        -         -          -      -         -       65,419
+W17    57879d6    3   sign-off, stop    -         -          -      -         -       65,419
+W18    57879d6    3   sign-off          +5.2      0          3.0    -         0       65,419 (11,752)
+W19    57879d6    3   release sign-off  +5.2      0          3.0    -         0       65,419 (11,752)
 =====  =========  ==  ================  ========  =========  =====  ========  ======  ======================
 
 The records of the runs are:
 
-* ``reset_ports.rst``: S7, P8, C9, C10, G9, D6, E15 and R5, the mend of
-  the reset fault and the new layout run of its RTL.
+* ``reset_ports.rst``: S7, P8, C9, C10, G9, D6, E15 to E20, F16 to F18,
+  W15 to W19 and R5, the mend of the reset fault and the new layout run
+  of its RTL. ``release_1.0.1.rst`` is the release record.
 
 * ``synthesis_ch.rst``: S1 and S2, the cell counts and the choice of CH.
 * ``place_trial.rst``: P1 to P3, the scan enable trees, the worst paths and
@@ -240,4 +254,18 @@ The records of the runs are:
   ``repair_design``; C10 is the tree stage with its repair in a session
   of its own. E15, the first step of its repair stage, stopped on signal
   11 in ``repair_timing``, and its slack is that of sign-off's extraction
-  of D6 before repair (``reset_ports.rst`` section 4).
+  of D6 before repair (``reset_ports.rst`` section 4). The same
+  ``make signoff`` went on from R5's build folder at 2935b5e, with the
+  cause of that fault mended (``reset_ports.rst`` section 5), and again
+  at 02cc8b4, d1b120b, 1dcee18 and 45c4e30, each time from the stage that
+  the commit changed; R5's row gives the figures of its last sign-off
+  run. E16 to E20 are the repair rounds and the clock flavour step, their
+  WNS and Hold at sign-off's extraction of their results; E17 stopped on
+  ODB-0372 and gives E16's figures. F16 to F18 are the final stages on
+  E18, E19 and E20. W15 and W16 are the whole sign-off runs of F16 and
+  F17 (W15 failed on slack alone, W16 passed every check but the record
+  of figures); W17, on F18 before 45c4e30, was stopped for that commit
+  (``reset_ports.rst`` sections 6 and 7). W18 is ``make signoff`` with
+  ``RECORD=1`` at 45c4e30 on F18, and W19 the release run (``--release``)
+  at 7c448ec on the same database; they are the sign-off of release
+  1.0.1 (``release_1.0.1.rst``).
