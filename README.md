@@ -155,9 +155,9 @@ Open:
 * The grid stage still builds a VDD strap of M8 over each VSS feed row;
   the repair stage moves them (runs/closure.rst section 11).
 * CI (`bash .ci/run` in a clean clone with an empty HOME) passed (ci: 7
-  passed, 0 failed) in 1,286 s on 45c4e30 on this machine, with sign-off
-  run W18 beside it. Later commits change only runs/signoff.csv, records
-  and documents.
+  passed, 0 failed) in 1,198 s on 433b91f on this machine, and in 1,286 s
+  on 45c4e30 with sign-off run W18 beside it. Later commits change only
+  the README.
 * The locked limits plan 100,000 cells, twice the 50,000 of the
   requirements, so signoff's size bar lies at 150,000 synthesized cells.
   At the requirements' figure it would lie at 75,000, which the 66,470
