@@ -95,8 +95,13 @@ padding rows. With the source always valid and the sink always ready,
 consecutive pixels of a line are accepted exactly 3*CH cycles apart.
 Outside a frame every pixel is accepted and discarded until one with
 ``s_axis_tuser`` = 1 arrives, except while the previous frame drains.
-Outside a frame, while no frame drains, a pixel is accepted within two
-cycles of being offered. ``s_axis_tready`` is 0 from the first ``clk`` edge
+Outside a frame a pixel is accepted within two cycles of being offered,
+or within three when the pixel before it was a first pixel
+(``s_axis_tuser`` = 1) that started no frame or started a discarded one
+(specification, sections 4.3 and 4.4). A pixel held off while a frame
+drains is accepted within five cycles of the frame having drained, which
+it has when the last quad of its last started slot has entered the output
+FIFO. ``s_axis_tready`` is 0 from the first ``clk`` edge
 after ``rst_n`` asserts until the core reset has been released.
 
 2.2 Output
