@@ -46,6 +46,7 @@ ECO_HASH       := $(call hash_of,flow/common.tcl flow/clock.tcl flow/eco.tcl $(S
 ECO2_HASH      := $(call hash_of,flow/common.tcl flow/clock.tcl flow/eco.tcl flow/eco_round2.tcl $(SDC_FILE),$(STAGE_THREADS))
 ECO3_HASH      := $(call hash_of,flow/common.tcl flow/clock.tcl flow/eco.tcl $(SDC_FILE),$(STAGE_THREADS) round 3)
 CLOCKVT_HASH   := $(call hash_of,flow/common.tcl flow/clock.tcl flow/macro_clock_vt.tcl $(SDC_FILE),$(STAGE_THREADS))
+CLOCKSIZE_HASH := $(call hash_of,flow/common.tcl flow/clock.tcl flow/eco.tcl flow/macro_clock_vt.tcl flow/macro_clock_size.tcl $(SDC_FILE),$(STAGE_THREADS))
 FINAL_HASH     := $(call hash_of,flow/common.tcl flow/final.tcl flow/gds.sh,$(STAGE_THREADS))
 
 define stamp
@@ -63,7 +64,7 @@ endef
 
 OPENROAD := env NUM_THREADS=$(STAGE_THREADS) openroad -exit -no_init -threads $(STAGE_THREADS)
 
-.PHONY: synth floorplan pdn place cts grt drt eco eco2 eco3 clockvt final check early signoff clean-flow FORCE
+.PHONY: synth floorplan pdn place cts grt drt eco eco2 eco3 clockvt clocksize final check early signoff clean-flow FORCE
 .DELETE_ON_ERROR:
 
 synth:     $(BUILD)/1_synth.v
@@ -77,6 +78,7 @@ eco:       $(BUILD)/6_3_eco.odb
 eco2:      $(BUILD)/6_4_eco.odb
 eco3:      $(BUILD)/6_5_eco.odb
 clockvt:   $(BUILD)/6_6_clock.odb
+clocksize: $(BUILD)/6_7_clock.odb
 final:     $(BUILD)/6_final.gds
 
 # ==========================================================================
@@ -209,11 +211,40 @@ $(BUILD)/6_6_clock.stamp: FORCE
 $(BUILD)/6_6_clock.odb: $(BUILD)/6_5_eco.odb $(BUILD)/6_6_clock.stamp
 	$(call run,$(OPENROAD) flow/macro_clock_vt.tcl,6_6_clock)
 
+# SRAM clocks still outside their window take other sizes of their own
+# clock cells (flow/macro_clock_size.tcl), in a folder of its own, where
+# eco.tcl's route, check and finish steps then route the changed nets.
+# With no change to make, the flavour step's database goes on as it is.
+CLOCKSIZE := $(BUILD)/clocksize
+clocksize_attempt = sh -c 'if [ -e $(CLOCKSIZE)/clock_size_unchanged ]; then \
+	    echo "clocksize: no change"; \
+	    elif [ $(1) -eq 1 ] || [ -e $(CLOCKSIZE)/eco_retry ]; then \
+	    env FLOW_BUILD=$(CLOCKSIZE) ECO_STEP=route ECO_ATTEMPT=$(1) $(OPENROAD) flow/eco.tcl && \
+	    env FLOW_BUILD=$(CLOCKSIZE) ECO_STEP=check ECO_ATTEMPT=$(1) $(OPENROAD) flow/eco.tcl; \
+	    else echo "clocksize: attempt $(1) not needed"; fi'
+
+$(BUILD)/6_7_clock.stamp: FORCE
+	$(call stamp,$(CLOCKSIZE_HASH))
+
+$(BUILD)/6_7_clock.odb: $(BUILD)/6_6_clock.odb $(BUILD)/6_7_clock.stamp
+	@rm -rf $(CLOCKSIZE) && mkdir -p $(CLOCKSIZE)
+	cp $(BUILD)/6_6_clock.odb $(CLOCKSIZE)/6_2_drt.odb
+	$(call run,env FLOW_BUILD=$(CLOCKSIZE) $(OPENROAD) flow/macro_clock_size.tcl,6_7_clock_size)
+	$(call run,$(call clocksize_attempt,1),6_7_clock_attempt1)
+	$(call run,$(call clocksize_attempt,2),6_7_clock_attempt2)
+	$(call run,$(call clocksize_attempt,3),6_7_clock_attempt3)
+	$(call run,$(call clocksize_attempt,4),6_7_clock_attempt4)
+	$(call run,$(call clocksize_attempt,5),6_7_clock_attempt5)
+	$(call run,sh -c 'if [ -e $(CLOCKSIZE)/clock_size_unchanged ]; then echo "clocksize: no change"; \
+	    else env FLOW_BUILD=$(CLOCKSIZE) ECO_STEP=finish $(OPENROAD) flow/eco.tcl; fi',6_7_clock_finish)
+	if [ -e $(CLOCKSIZE)/clock_size_unchanged ]; then cp $(CLOCKSIZE)/6_2_drt.odb $@; \
+	    else cp $(CLOCKSIZE)/6_3_eco.odb $@; fi
+
 $(BUILD)/6_final.stamp: FORCE
 	$(call stamp,$(FINAL_HASH))
 
 # final.tcl writes 6_final.odb, .def and .v; gds.sh streams the GDS.
-$(BUILD)/6_final.gds: $(BUILD)/6_6_clock.odb $(BUILD)/6_final.stamp
+$(BUILD)/6_final.gds: $(BUILD)/6_7_clock.odb $(BUILD)/6_final.stamp
 	$(call run,$(OPENROAD) flow/final.tcl,6_final)
 	$(call run,bash flow/gds.sh,6_final_gds)
 	$(call run,env IMAGE_STAGE=6_final $(OPENROAD) flow/image.tcl,6_final_image)

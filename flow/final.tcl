@@ -5,7 +5,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/common.tcl
 
-read_db $build/6_6_clock.odb
+read_db $build/6_7_clock.odb
 
 # The repair stage builds its database from DEF, which keeps no global
 # connection rules, so the fill would get no supplies without these.
