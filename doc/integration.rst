@@ -344,10 +344,10 @@ The bound on the port registers is that of sign-off. The specification
 asks for 30 ps, against which section 6 gives the offset of each port
 group.
 
-13. Changes in release 1.0.1
-============================
+13. Changes since release 1.0
+=============================
 
-Release 1.0.1 changes how the ports behave while a reset is
+Release 1.0.2 changes how the ports behave while a reset is
 on its way through its synchronizer. From the assertion of ``rst_n`` or
 ``presetn`` until the domain reset clears, the domain's ports take no
 transfer: the APB port decides and answers no access, and
@@ -358,11 +358,12 @@ clears. The pins, their order and layers, the outline, the power grid,
 the keep-outs, the port budgets, the decoder bus and the register map
 stay those of release 1.0.
 
-The layout of release 1.0.1 is a new run of the whole flow, so every
+The layout of release 1.0.2 is a new run of the whole flow, so every
 cell placement, the clock tree, the scan chains and the routing differ
 from release 1.0, and the netlist, the timing views and the scan
-patterns of the chip must be made again from it. The figures of this
-datasheet are those of release 1.0.1, from the runs that section 1
-names. One macro, ``u_l3.u_linebuf.u_bank1.u_ram_hi``, leads the mean of
-``clk`` by 9.8 ps at FF, 0.2 ps less than the specification's 10 to 40
-ps (37.1 ps at SS); hold at its inputs keeps 17.1 ps at FF.
+patterns of the chip must be made again from it. Release 1.0.1 had the
+same RTL and nearly the same layout, but one SRAM clock 9.8 ps ahead of
+the registers' mean at FF, outside the specification's window; release
+1.0.2 differs from it in one clock buffer above the two macros of L3
+bank 1 and its two nets, and replaces it. The figures of this datasheet
+are those of release 1.0.2, from the runs that section 1 names.

@@ -9,6 +9,14 @@ Pirapora-SRU release 1.0.1
 Release commit: 7c448ec (annotated tag ``v1.0.1``). RTL 57879d6, flow
 45c4e30 (unchanged at the release commit), CH = 3.
 
+Release 1.0.1 is not signed off. Its sign-off runs W18 and W19 ended
+``SIGNOFF PASS``, but the project's own clock check failed on one item
+(the SRAM ``u_l3.u_linebuf.u_bank1.u_ram_hi`` 9.8 ps ahead of the
+registers' mean at FF, against the specification's 10 to 40 ps), and the
+pending list held no row for that miss. Release 1.0.2
+(``release_1.0.2.rst``) has the same RTL and a layout that meets the
+window, and replaces it.
+
 What changed from release 1.0
 =============================
 

@@ -89,6 +89,9 @@ E18    second round          1,180     -6.5      -          +3.2   120 SLVT swap
 E19    third round           910       +5.2      -          +3.6   11 cells added, 27 nets routed
 E20    clock flavours        150       +5.2      -          +3.6   9 clock cells to SLVT
 F18    fill, GDS, picture    81        -         -          -
+E21    clock sizing, trial   120+480   +5.2      -          +3.6   scratch folder, W18's extraction
+E22    clock sizing          676       +5.2      -          +3.6   1 clock cell resized, 2 nets routed
+F19    fill, GDS, picture    73        -         -          -
 =====  ====================  ========  ========  =========  =====  ==============================
 
 P8's placement picture is ``runs/img/place_r5.png`` (made by
@@ -98,7 +101,10 @@ seven). From E16 on, WNS and Hold are at sign-off's extraction of each
 stage's routed result (setup at SS, hold at FF, as the stage's report
 gives them); the times of E16, E18 and E19 add their repair, scratch
 route, check and finish steps. E16 and E17 ran at 2935b5e, E18 at
-02cc8b4, E19 at d1b120b and E20 at 45c4e30 (section 6).
+02cc8b4, E19 at d1b120b and E20 at 45c4e30 (section 6), E21 and E22 at
+8ef3d73 (section 8). E22's time adds the step's search with its own
+extraction (235 s), the scratch route and check (38 s) and the finish
+step (403 s).
 
 C9 stopped in the first iteration of ``repair_design`` after the tree:
 
@@ -217,9 +223,9 @@ stamps kept every stage up to the detailed route.
   swaps, and the port register to +27.7 ps at SS with one BUFx12 over ten
   registers. The walk above ``u_ram_hi`` stopped below the leaf buffer that
   it shares with registers, whose swap would have put the macros more than
-  38 ps ahead at SS, so ``u_ram_hi`` stays 0.2 ps short of the window at FF
-  (section 8). The worst slacks stayed +5.2 ps (setup, SS) and +3.6 ps
-  (hold, FF).
+  38 ps ahead at SS, so ``u_ram_hi`` stayed 0.2 ps short of the window at
+  FF after this step (section 8 gives the step that closed it). The
+  worst slacks stayed +5.2 ps (setup, SS) and +3.6 ps (hold, FF).
 
 7. Sign-off
 ===========
@@ -251,17 +257,80 @@ stamps kept every stage up to the detailed route.
   database: ``SIGNOFF PASS``, 29 checks passed (the record of figures
   among them), five with nothing to judge (``runs/signoff_w19.txt``).
 
-8. Not met and open
+8. The clock sizing step
+========================
+
+After E20 every clock cell between the leaf buffer and the two macros of
+L3 bank 1 had the SLVT flavour, and ``u_ram_hi`` stayed 9.8 ps ahead of
+the registers' mean at FF (section 6). The path below the shared leaf
+buffer, read at sign-off's extraction of F18 (SS / FF delays in ps):
+the clock gate ``g_capture[1].u_macro_cg.u_icg`` (ICGx4, 17.2 / 10.5),
+the gate's first buffer ``clkbuf_0_..gated_clk`` (BUFx12 driving 1.4 fF,
+18.1 / 11.8), two balance delay cells ``clkdelay_1855`` and ``_1856``
+(BUFx4, 19.5 / 12.7 and 20.1 / 12.9) and the buffer at the macro
+(BUFx12 driving 25.3 fF, 26.9 / 15.6). Taking one delay cell out would
+have moved the macro about 20 ps earlier at SS and put it near 57 ps
+ahead there, outside the window. What the window needs is a change that
+gains more at FF than at SS, with at most 2.9 ps at SS. A what-if in
+the timer (each cell given each other BUF or ICG master of the kit, the
+extraction kept) showed that other sizes do this: the gate as ICGx1
+gained 0.5 / 1.2 ps, the gate's first buffer as BUFx2 2.5 / 2.9 ps.
+
+Commit 8ef3d73 makes this a flow step, ``make clocksize``
+(``flow/macro_clock_size.tcl``, 6_7_clock.odb, read by the final stage).
+For each macro outside the window it takes the macro's own clock cells
+(those whose fanout reaches macros only, so no register clock moves),
+tries every BUF or ICG size of the L, R and SL flavours that fits on the
+cell's site, and keeps greedily the change that leaves the macros below
+furthest inside the window, while the macros' paths and a changed gate's
+enables keep 5 ps of setup and hold. It stops once the macros lie 2 ps
+inside the window. The changed nets are routed by ``eco.tcl``'s route,
+check and finish steps in ``build/flow/clocksize``.
+
+* E21, a trial of the step in a scratch folder on R5's flavour-step
+  database with W18's extraction, then the route, check and finish steps
+  there: one change, and the project's clock check on the finish step's
+  extraction passed 29 of 29.
+* E22, the step in R5's build folder (``make signoff`` with ``RECORD=1``
+  at 8ef3d73, from its own extraction), made the same single change:
+  ``clkbuf_0_u_l3.u_linebuf.g_capture[1].u_macro_cg.gated_clk`` from
+  BUFx12 (SLVT) to BUFx6f (RVT). The RVT cell is slower at SS and the
+  smaller cell faster at FF on its small load, so the macros moved later
+  at SS and earlier at FF. Leads at SS / FF, timed in the step with the
+  old extraction of the changed nets and then at the finish step's
+  extraction:
+
+  ==========================================  ============  ============  ============
+  Macro                                       Before        In the step   Rerouted
+  ==========================================  ============  ============  ============
+  ``u_l3.u_linebuf.u_bank1.u_ram_hi``         37.1 / 9.8    36.1 / 12.1   36.1 / 12.1
+  ``u_l3.u_linebuf.u_bank1.u_ram_lo``         37.9 / 10.6   36.9 / 12.9   37.0 / 12.9
+  ==========================================  ============  ============  ============
+
+  The two changed nets routed with no marker by the router's check of the
+  spliced block. Setup +5.2 ps at SS and hold +3.6 ps at FF did not
+  change; the macros' paths kept +528.0 ps of setup and +19.4 ps of hold
+  (+17.1 before). F19 is the final stage on E22 (its picture is
+  ``runs/img/final_f19.png``).
+* W20, the same ``make signoff``: the whole sign-off run ended ``SIGNOFF
+  PASS``, 28 checks passed, six with nothing to judge
+  (``runs/signoff_w20.txt``), with W18's figures (setup +5.2 ps at SS, hold
+  +3.0 ps at FF, clock slew 52.9 ps at TT, IR drop 1.80%, 74.1 mW); the
+  project's own checks passed 9 of 9 (``signoff: 9 passed, 0 failed``),
+  the clock check with 29 of 29 items, every SRAM 12.1 to 39.3 ps ahead at
+  SS and FF. Its figures are in ``runs/signoff.csv`` (f49e1b9).
+* W21, ``signoff run signoff/sru.toml --release`` at f49e1b9 on the same
+  database: ``SIGNOFF PASS``, 29 checks passed (the record of figures
+  among them), five with nothing to judge (``runs/signoff_w21.txt``). W20
+  and W21 are the sign-off of release 1.0.2 (``release_1.0.2.rst``).
+
+9. Not met and open
 ===================
 
-* The SRAM ``u_l3.u_linebuf.u_bank1.u_ram_hi`` is 9.8 ps ahead of the
-  registers' mean at FF in F18, 0.2 ps short of the specification's 10 to
-  40 ps; the project's clock check fails on it. Taking a balance delay
-  cell out of its clock path needs a new route of those nets, which was
-  not run.
 * Finding 3 (one uninterrupted ``make signoff`` from an empty build
   folder) is not met: R5 continued from its build folder after each of
-  the flow commits 2935b5e, 02cc8b4, d1b120b, 1dcee18 and 45c4e30.
+  the flow commits 2935b5e, 02cc8b4, d1b120b, 1dcee18, 45c4e30 and
+  8ef3d73.
 * The repair on the routed database needed three rounds on this layout,
   where release 1.0's needed two; on this machine the three rounds, the
-  clock step and the final stage took about 1 h 35 min.
+  two clock steps and the final stage took about 1 h 45 min.

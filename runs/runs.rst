@@ -118,13 +118,19 @@ F18    57879d6    3   final, GDS        -         -          -      -         - 
 W17    57879d6    3   sign-off, stop    -         -          -      -         -       65,419
 W18    57879d6    3   sign-off          +5.2      0          3.0    -         0       65,419 (11,752)
 W19    57879d6    3   release sign-off  +5.2      0          3.0    -         0       65,419 (11,752)
+E21    57879d6    3   clock sizing      +5.2      0          3.6    -         0       65,419
+E22    57879d6    3   clock sizing      +5.2      0          3.6    -         0       65,419
+F19    57879d6    3   final, GDS        -         -          -      -         -       65,419
+W20    57879d6    3   sign-off          +5.2      0          3.0    -         0       65,419 (11,752)
+W21    57879d6    3   release sign-off  +5.2      0          3.0    -         0       65,419 (11,752)
 =====  =========  ==  ================  ========  =========  =====  ========  ======  ======================
 
 The records of the runs are:
 
-* ``reset_ports.rst``: S7, P8, C9, C10, G9, D6, E15 to E20, F16 to F18,
-  W15 to W19 and R5, the mend of the reset fault and the new layout run
-  of its RTL. ``release_1.0.1.rst`` is the release record.
+* ``reset_ports.rst``: S7, P8, C9, C10, G9, D6, E15 to E22, F16 to F19,
+  W15 to W21 and R5, the mend of the reset fault and the new layout run
+  of its RTL. ``release_1.0.1.rst`` and ``release_1.0.2.rst`` are the
+  release records.
 
 * ``synthesis_ch.rst``: S1 and S2, the cell counts and the choice of CH.
 * ``place_trial.rst``: P1 to P3, the scan enable trees, the worst paths and
@@ -257,7 +263,7 @@ The records of the runs are:
   of D6 before repair (``reset_ports.rst`` section 4). The same
   ``make signoff`` went on from R5's build folder at 2935b5e, with the
   cause of that fault mended (``reset_ports.rst`` section 5), and again
-  at 02cc8b4, d1b120b, 1dcee18 and 45c4e30, each time from the stage that
+  at 02cc8b4, d1b120b, 1dcee18, 45c4e30 and 8ef3d73, each time from the stage that
   the commit changed; R5's row gives the figures of its last sign-off
   run. E16 to E20 are the repair rounds and the clock flavour step, their
   WNS and Hold at sign-off's extraction of their results; E17 stopped on
@@ -267,5 +273,12 @@ The records of the runs are:
   of figures); W17, on F18 before 45c4e30, was stopped for that commit
   (``reset_ports.rst`` sections 6 and 7). W18 is ``make signoff`` with
   ``RECORD=1`` at 45c4e30 on F18, and W19 the release run (``--release``)
-  at 7c448ec on the same database; they are the sign-off of release
-  1.0.1 (``release_1.0.1.rst``).
+  at 7c448ec on the same database; they are the sign-off runs of release
+  1.0.1 (``release_1.0.1.rst``), whose own clock check failed on one
+  SRAM. E21 is a trial of the clock sizing step (8ef3d73) in a scratch
+  folder on E20's database with W18's extraction, and E22 the step in
+  R5's build folder, their WNS and Hold at the finish step's extraction;
+  F19 is the final stage on E22 (``reset_ports.rst`` section 8). W20 is
+  ``make signoff`` with ``RECORD=1`` at 8ef3d73 on F19, and W21 the
+  release run at f49e1b9 on the same database; they are the sign-off of
+  release 1.0.2 (``release_1.0.2.rst``).

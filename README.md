@@ -10,13 +10,13 @@ frame-compression decoder crosses the block through two pipeline stations.
 The block is taken flat from SystemVerilog to GDS in ASAP7 at 943 ps with
 the project's own Yosys and OpenROAD Tcl flow.
 
-![Final layout](runs/img/final_f18.png)
+![Final layout](runs/img/final_f19.png)
 
-The picture is the final database of run F18 (R5's final stage at flow
-45c4e30, RTL 57879d6), the release database of v1.0.1 (commit 7c448ec):
+The picture is the final database of run F19 (R5's final stage at flow
+8ef3d73, RTL 57879d6), the release database of v1.0.2 (commit f49e1b9):
 the new layout of the RTL that mends the reset fault of release 1.0,
-after three repair rounds on the routed database and the clock flavour
-step. Release 1.0's picture is runs/img/final.png.
+after three repair rounds on the routed database and the two clock
+steps. Release 1.0's picture is runs/img/final.png.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the review of the plan is
@@ -27,33 +27,45 @@ of the block is the integration datasheet
 
 ## Status
 
-**Released as v1.0.1 (commit 7c448ec, annotated tag `v1.0.1`).** It
-mends a fault of release 1.0: a `presetn` pulse shorter than about two
-`pclk` cycles reached the APB port only after its release, so the next
-transfer could complete with the cut transfer's answer (a write answered
-OKAY and lost, or a stale read), and a short `rst_n` pulse could likewise
-let a pixel or a quad pass after the release that the core reset then
-cleared. From the assertion of a reset until its domain reset clears, the
-domain's ports now take no transfer (doc/plan.rst section 6.2, RTL of
-57879d6). The bench runs `apb_hold` and `core_pulse` cut transfers with
-short pulses and fail on the RTL of release 1.0.
+**Released as v1.0.2 (commit f49e1b9, annotated tag `v1.0.2`), signed
+off:** sign-off run W20 ended `SIGNOFF PASS` with an empty pending list
+and the project's own checks passed 9 of 9 (`signoff: 9 passed, 0
+failed`). It mends a fault of release 1.0: a `presetn` pulse shorter
+than about two `pclk` cycles reached the APB port only after its
+release, so the next transfer could complete with the cut transfer's
+answer (a write answered OKAY and lost, or a stale read), and a short
+`rst_n` pulse could likewise let a pixel or a quad pass after the
+release that the core reset then cleared. From the assertion of a reset
+until its domain reset clears, the domain's ports now take no transfer
+(doc/plan.rst section 6.2, RTL of 57879d6). The bench runs `apb_hold`
+and `core_pulse` cut transfers with short pulses and fail on the RTL of
+release 1.0.
 
 The layout is run R5: `make signoff NUM_THREADS=8` in a clean clone with
 an empty build folder, started at 57879d6 and continued from its build
 folder at each later flow commit, from the stage that the commit changed
-(runs/reset_ports.rst sections 4 to 7). Sign-off run W18 (`make signoff`
-with `RECORD=1` in that clone at 45c4e30, on F18) ended `SIGNOFF PASS`
-with an empty pending list, 28 checks passed and six with nothing to
-judge ([runs/signoff_w18.txt](runs/signoff_w18.txt)); the release run
-W19 (`signoff run signoff/sru.toml --release` at 7c448ec, on the same
-database) ended `SIGNOFF PASS`, 29 checks passed (the record of figures among them), five with nothing to judge ([runs/signoff_w19.txt](runs/signoff_w19.txt)). Of
-the project's own checks on F18, every one passed but the clock check,
-which fails on one item: the SRAM `u_l3.u_linebuf.u_bank1.u_ram_hi` is
-9.8 ps ahead of the registers' mean at FF, where the specification wants
-10 to 40 ps (its hold slack at FF is +17.1 ps). The release record is
-[runs/release_1.0.1.rst](runs/release_1.0.1.rst). The figures below are
-those of W18 and the project's own checks on F18 unless a row names
-another run, and this paragraph is of commit 7c448ec and later.
+(runs/reset_ports.rst sections 4 to 8). Sign-off run W20 (`make
+signoff` with `RECORD=1` in that clone at 8ef3d73, on F19) ended
+`SIGNOFF PASS` with an empty pending list, 28 checks passed and six with
+nothing to judge, and the project's own checks that followed passed 9 of
+9, the clock check with all 29 of its items
+([runs/signoff_w20.txt](runs/signoff_w20.txt)); the release run W21
+(`signoff run signoff/sru.toml --release` at f49e1b9, on the same
+database) ended `SIGNOFF PASS`, 29 checks passed (the record of figures
+among them), five with nothing to judge
+([runs/signoff_w21.txt](runs/signoff_w21.txt)). The release record is
+[runs/release_1.0.2.rst](runs/release_1.0.2.rst). The figures below are
+those of W20 and the project's own checks on F19 unless a row names
+another run, and this paragraph is of commit f49e1b9 and later.
+
+Release 1.0.1 (commit 7c448ec, annotated tag `v1.0.1`) has the same RTL
+and is not signed off: its sign-off runs W18 and W19 passed, but the
+project's clock check failed on one item, the SRAM
+`u_l3.u_linebuf.u_bank1.u_ram_hi` 9.8 ps ahead of the registers' mean at
+FF against the specification's 10 to 40 ps. Release 1.0.2 differs from
+its layout in one clock buffer above that macro and its two nets (the
+clock sizing step, `make clocksize`), and replaces it; its record is
+[runs/release_1.0.1.rst](runs/release_1.0.1.rst).
 
 Release 1.0 (commit 2736c52, annotated tag `v1.0`) was signed off by W9
 and W10 and has the reset fault; its record is
@@ -69,26 +81,26 @@ FRAME_COUNT is not in the design or the specification.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Input pixel interval within a line | at most 12 cycles | 9 (CH = 3) | W18 (bench) |
-| Quad latency, padding counted at slot start | at most 72 cycles | 50 (CH = 4: 56) | W18 (bench) |
-| Interior quad latency | reported | 50 | W18 (bench) |
-| Decoder bus latency | exactly 2 cycles | 2 in every run on the RTL and on the synthesized and routed netlists | W18 (bench, gatesim) |
-| Macro area | 21,067 um2 | 21,067 um2 (twenty macros) | W18 (goals) |
-| Cells at CH = 3 | about 50,000 | 66,470 synthesized (sign-off's count; 66,490 in the flow's synthesis S7), 87,920 placed in the final database | W18 |
-| Setup at SS, 943 ps | no negative slack | +5.2 ps; +159.8 ps at TT, +206.5 ps at FF | W18 |
-| Hold at FF, TT and SS | no negative slack | +3.0 ps at FF, +11.9 ps at TT, +16.5 ps at SS | W18 |
-| Slew and capacitance | Liberty's limits (0.32 ns slew) | no pin over at any corner; worst slew 0.287 ns at SS, worst load 12.0 fF against 23.0 fF | W18 |
-| Clock slew | 60 ps at TT | 52.9 ps worst, no pin over | W18 |
-| Port registers against the mean clock arrival | within 30 ps at every corner | every group within 30 ps; worst other (scan) registers +27.7 ps, decoder station B -27.2 ps, west stream +22.9 ps, east stream -22.7 ps | F18, scripts/check_clocks.tcl |
-| SRAM clocks ahead of the registers | 10 to 40 ps | **19 of 20** within, +10.6 to +39.3 ps at SS and FF; `u_l3.u_linebuf.u_bank1.u_ram_hi` +37.1 ps at SS, **+9.8 ps at FF** | F18, scripts/check_clocks.tcl |
-| SLVT share | at most 28% | 11.5% of 87,920 cells | F18, scripts/check_floorplan.tcl |
-| Static IR drop | at most 3% per rail | VDD 1.32%, VSS 1.80% | W18 |
-| Power at TT on the workload | reported | 74.1 mW, of which macros 39.3 mW (the specification's per-macro figures included, which sign-off adds as stated) and clock network 10.8 mW | W18 |
-| Outline | strip about 3:1 at 50% | core 445.39 x 146.88 um, die 449.71 x 151.20 um, 50.6% used | W18 (goals) |
-| Scan chains | eight on clk within 5%, one on pclk, all flushed | flush of all nine chains passes on the routed netlist | F18, scripts/run_scan_flush.sh |
+| Input pixel interval within a line | at most 12 cycles | 9 (CH = 3) | W20 (bench) |
+| Quad latency, padding counted at slot start | at most 72 cycles | 50 (CH = 4: 56) | W20 (bench) |
+| Interior quad latency | reported | 50 | W20 (bench) |
+| Decoder bus latency | exactly 2 cycles | 2 in every run on the RTL and on the synthesized and routed netlists | W20 (bench, gatesim) |
+| Macro area | 21,067 um2 | 21,067 um2 (twenty macros) | W20 (goals) |
+| Cells at CH = 3 | about 50,000 | 66,470 synthesized (sign-off's count; 66,490 in the flow's synthesis S7), 87,920 placed in the final database | W20 |
+| Setup at SS, 943 ps | no negative slack | +5.2 ps; +159.8 ps at TT, +206.5 ps at FF | W20 |
+| Hold at FF, TT and SS | no negative slack | +3.0 ps at FF, +11.9 ps at TT, +16.5 ps at SS | W20 |
+| Slew and capacitance | Liberty's limits (0.32 ns slew) | no pin over at any corner; worst slew 0.287 ns at SS, worst load 12.0 fF against 23.0 fF | W20 |
+| Clock slew | 60 ps at TT | 52.9 ps worst, no pin over | W20 |
+| Port registers against the mean clock arrival | within 30 ps at every corner | every group within 30 ps; worst other (scan) registers +27.7 ps, decoder station B -27.2 ps, west stream +22.9 ps, east stream -22.7 ps | F19, scripts/check_clocks.tcl |
+| SRAM clocks ahead of the registers | 10 to 40 ps | all 20 within: +25.4 to +39.3 ps at SS, +12.1 to +25.4 ps at FF | F19, scripts/check_clocks.tcl |
+| SLVT share | at most 28% | 11.5% of 87,920 cells | F19, scripts/check_floorplan.tcl |
+| Static IR drop | at most 3% per rail | VDD 1.32%, VSS 1.80% | W20 |
+| Power at TT on the workload | reported | 74.1 mW, of which macros 39.3 mW (the specification's per-macro figures included, which sign-off adds as stated) and clock network 10.8 mW | W20 |
+| Outline | strip about 3:1 at 50% | core 445.39 x 146.88 um, die 449.71 x 151.20 um, 50.6% used | W20 (goals) |
+| Scan chains | eight on clk within 5%, one on pclk, all flushed | flush of all nine chains passes on the routed netlist | F19, scripts/run_scan_flush.sh |
 | Global route | no overflow | no overflow, 15.95% of tracks | G9 |
-| Detailed route | no violation | none (D6); each repair round ends with no marker at its nets by the router's check of the spliced block (E16, E18, E19), and sign-off's routing check finds none | D6, E16, E18, E19, W18 |
-| DRC, LVS | clean | both pass (DRC on 144 of 720 windows, as sign-off samples them) | W18 |
+| Detailed route | no violation | none (D6); each repair round and the clock sizing step end with no marker at their nets by the router's check of the spliced block (E16, E18, E19, E22), and sign-off's routing check finds none | D6, E16, E18, E19, E22, W20 |
+| DRC, LVS | clean | both pass (DRC on 144 of 720 windows, as sign-off samples them) | W20 |
 
 ## Closed and open
 
@@ -99,14 +111,14 @@ Closed at this commit:
   before the access (the change after freeze that W1 allowed) and the
   ports held off during a reset (57879d6).
 * Reference model, top-level testbench (twelve runs) and its case files.
-  Signoff's function checks pass in W18: bench, coverage (100% of lines,
+  Signoff's function checks pass in W20: bench, coverage (100% of lines,
   98.9% of branches), mutants (one survivor, below), equivalence,
   crossings and gate-level simulation.
 * The flow from RTL to GDS with the project's own scan insertion, a clock
   tree whose gates are split by their sinks and balanced by the flow,
   repair after the tree (in a session of its own) and after global
   routing, detailed routing, three repair rounds on the routed database,
-  the clock flavour step, fill and the GDS stream, and the hand-off views
+  the clock flavour and clock sizing steps, fill and the GDS stream, and the hand-off views
   (`make views`, checked by `make check-views`). The first round (`make
   eco`) repairs at sign-off's extraction of the detailed route: sizing,
   launch and capture skew, clock windows, hold, the VSS feed rows of the
@@ -120,44 +132,41 @@ Closed at this commit:
   round's procedure on the second round's result. The clock flavour step
   (`make clockvt`) gives the clock cells above an SRAM that is too late
   for its window, or above a port register later than the port budget,
-  their SLVT flavour (runs/reset_ports.rst section 6).
+  their SLVT flavour (runs/reset_ports.rst section 6). The clock sizing
+  step (`make clocksize`) gives the clock cells of an SRAM still outside
+  its window other sizes and flavours, chosen at sign-off's extraction,
+  and routes their nets again (runs/reset_ports.rst section 8).
 * Timing repair on the routed database keeps the placement parasitics
   source, which avoids the fault of the tool that stopped X9 and E15
   (runs/reset_ports.rst section 5).
-* Sign-off: W18 on F18 ends `SIGNOFF PASS` with an empty pending list, and
-  the release run W19 ends `SIGNOFF PASS`, 29 checks passed (the record of figures among them), five with nothing to judge.
-* The project's own checks on F18, each seen to fail once on a bad input:
-  layout and floorplan (including the gap between stacked macros),
-  four-state reset simulation, scan flush of all nine chains, the table of
-  long buses and the view check pass; the clock check passes every item
-  but one SRAM's window at FF (open, below). The mutant proof passes in CI.
+* Sign-off: W20 on F19 ends `SIGNOFF PASS` with an empty pending list, and
+  the release run W21 ends `SIGNOFF PASS`, 29 checks passed (the record
+  of figures among them), five with nothing to judge.
+* The project's own checks on F19, each seen to fail once on a bad input,
+  all pass: layout and floorplan (including the gap between stacked
+  macros), clock arrivals (port registers and every SRAM window, 29 of
+  29), four-state reset simulation, scan flush of all nine chains, the
+  table of long buses, and the hand-off views with their check. The
+  mutant proof passes in CI.
 * The bus plan, integration datasheet, macro power estimate and pin table
-  in doc/, with figures from F18 and W18.
+  in doc/, with figures from F19 and W20.
 
 Open:
 
-* The SRAM `u_l3.u_linebuf.u_bank1.u_ram_hi` is 9.8 ps ahead of the
-  registers' mean at FF, 0.2 ps short of the specification's 10 to 40 ps
-  (37.1 ps at SS). Its clock path below the leaf buffer is all SLVT; the
-  leaf buffer also clocks registers, and its swap would have put the
-  macros more than 38 ps ahead at SS. A delay cell of the tree's balance
-  step on that path (`clkdelay_1855` or `_1856`) could be taken out only
-  with a new route of its nets, which was not run. Sign-off's checks
-  (clocks, slack: hold at its inputs +17.1 ps at FF) pass.
 * Finding 3 of the review of v1.0, one uninterrupted `make signoff` from
   an empty build folder with each stage's time, is not met: R5 was
   continued from its build folder after each flow commit of this work.
   Its stage times are in runs/reset_ports.rst section 4.
 * The flow from synthesis to the routed database took about 2 h 50 min
   in R5 on this machine (the detailed route 7,016 s at 37.7 GB), and the
-  repair rounds, the clock step and the final stage about 1 h 35 min
+  repair rounds, the two clock steps and the final stage about 1 h 45 min
   more.
 * The grid stage still builds a VDD strap of M8 over each VSS feed row;
   the repair stage moves them (runs/closure.rst section 11).
 * CI (`bash .ci/run` in a clean clone with an empty HOME) passed (ci: 7
-  passed, 0 failed) in 1,198 s on 433b91f on this machine, and in 1,286 s
-  on 45c4e30 with sign-off run W18 beside it. Later commits change only
-  the README.
+  passed, 0 failed) in 1,039 s on 8ef3d73 on this machine, with sign-off
+  run W20 beside it. Later commits change only run records, generated
+  document figures and the README.
 * The locked limits plan 100,000 cells, twice the 50,000 of the
   requirements, so signoff's size bar lies at 150,000 synthesized cells.
   At the requirements' figure it would lie at 75,000, which the 66,470
@@ -191,8 +200,8 @@ placement with signoff's function checks (lock, design, bench, coverage,
 mutants) beside it on the cores that the flow leaves, `signoff run
 --early` on the placed database, the floorplan and scan check, and the
 proof of mutant 101, and closes with a passed/failed count. `.ci/run`
-calls it. A clean clone of 45c4e30 with an empty HOME passed (`ci: 7
-passed, 0 failed`) in 1,286 s on this machine, with sign-off run W18
+calls it. A clean clone of 8ef3d73 with an empty HOME passed (`ci: 7
+passed, 0 failed`) in 1,039 s on this machine, with sign-off run W20
 beside it; a clean clone of a13f5ad took 1,148 s, the flow through
 placement 1,031 s of it. Earlier
 landings took 883 s to 1,858 s, on machines of other speeds.
@@ -213,7 +222,7 @@ rebuilds a stage nor changes a result.
 It runs the flow to GDS (synthesis, floorplan, power grid, placement with
 scan, clock tree and its repair in a session of its own, global and
 detailed routing, the three repair rounds on the routed database, the
-clock flavour step, fill, GDS), then `scripts/signoff.sh`: the whole `signoff run` and the
+clock flavour and clock sizing steps, fill, GDS), then `scripts/signoff.sh`: the whole `signoff run` and the
 project's own checks (floorplan and layout check, clock arrivals,
 four-state reset simulation, scan flush of every chain on the final
 netlist, table of long buses) and the hand-off views (`make views`) with
@@ -225,7 +234,8 @@ route (12 threads, 36.8 GB), 50 of the repair stage, 23 of its second
 round and 1.2 of the final stage; the whole sign-off run W9 took 24
 minutes on 8 cores and the project's own checks 25 more. R5's stage
 times on this machine are in runs/reset_ports.rst section 4; its
-sign-off run W18 took 28 minutes on 8 cores.
+sign-off run W20 took 25 minutes on 8 cores and the project's own checks
+23 more.
 
 ## Layout of the repository
 
