@@ -98,11 +98,12 @@ Outside a frame every pixel is accepted and discarded until one with
 Outside a frame a pixel is accepted within two cycles of being offered,
 or within three when the pixel before it was a first pixel
 (``s_axis_tuser`` = 1) that started no frame or started a discarded one
-(specification, sections 4.3 and 4.4). A pixel held off while a frame
-drains is accepted within five cycles of the frame having drained, which
+(specification, sections 4.3 and 4.4). After a frame has drained, which
 it has when the last quad of its last started slot has entered the output
-FIFO. ``s_axis_tready`` is 0 from the first ``clk`` edge
-after ``rst_n`` asserts until the core reset has been released.
+FIFO, a pixel is accepted within five cycles of the drain or within the
+cycles above of being offered, whichever is later. ``s_axis_tready`` is 0
+from the first ``clk`` edge after ``rst_n`` asserts until the core reset
+has been released.
 
 2.2 Output
 ----------
