@@ -108,7 +108,10 @@ Open items at the release
 * The locked limits plan 100,000 cells, twice the requirements' 50,000;
   the design has 66,470 synthesized cells.
 * Finding 3 of the review of release 1.0 (one uninterrupted ``make
-  signoff`` from an empty build folder) is not met.
+  signoff`` from an empty build folder) was not met at the release. Run
+  R6 met it later in a clean clone of 2e68c2f, whose RTL, flow and
+  configuration are this release's; its results repeat F19's, W20's and
+  the own checks' (``runs/reset_ports.rst`` section 9).
 * The netlist, timing views and scan patterns of the chip must be made
   again from this release; those of releases 1.0 and 1.0.1 do not match
   its layout.

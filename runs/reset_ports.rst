@@ -324,13 +324,70 @@ check and finish steps in ``build/flow/clocksize``.
   among them), five with nothing to judge (``runs/signoff_w21.txt``). W20
   and W21 are the sign-off of release 1.0.2 (``release_1.0.2.rst``).
 
-9. Not met and open
-===================
+9. Run R6: one uninterrupted ``make signoff``
+=============================================
+
+R6 is ``make signoff NUM_THREADS=8`` in a clean clone of 2e68c2f (flow
+of 8ef3d73, RTL of 57879d6) with an empty build folder, run once from
+start to end on this machine with no stop, restart or hand edit (stage
+threads 8, detailed route 12). It started at 06:21:41 and the flow
+reached GDS and its picture at 10:36:53 (15,312 s); the whole sign-off
+run W22 followed, then the project's own checks and the hand-off views,
+and ``make`` ended with exit status 0 at 11:24:53 (18,192 s, 5 h 3 min,
+in all). The times below come
+from the make log, stamped line by line.
+
+=====  ====================  ========  ========  =====  ==============================
+Run    Stage                 Time (s)  WNS (ps)  Hold   Notes
+=====  ====================  ========  ========  =====  ==============================
+S8     synthesis             142       -         -      66,490 cells, as S7
+P9     floorplan, grid,      17+86     -47.1     -      TNS -273 ps, as P8; picture
+       placement             +773                       byte-identical to P8's
+C11    clock tree            235+426   -29.2     +5.1   TNS -190 ps, as C10
+G10    global route          1,313     -46.4     +9.8   TNS -845 ps, no overflow, as G9
+D7     detailed route        7,435     -         -      19,646 ... 11, 0 violations over
+                                                        nine iterations, as D6; 38.8 GB
+E23    repair, first round   2,352     -19.1     +3.1   360 cells added, as E16
+E24    second round          959       -6.5      +3.2   55 nets routed, as E18
+E25    third round           738       +5.2      +3.6   11 cells added, 27 nets, as E19
+E26    clock flavours        126       +5.2      +3.6   9 clock cells to SLVT, as E20
+E27    clock sizing          645       +5.2      +3.6   1 clock cell resized, 2 nets
+                                                        routed, as E22
+F20    fill, GDS, picture    60        -         -      picture byte-identical to F19's
+W22    sign-off run          1,438     +5.2      +3.0   ``SIGNOFF PASS``, 29 checks
+-      own checks, views     1,442     -         -      9 of 9 passed
+=====  ====================  ========  ========  =====  ==============================
+
+From E23 on, WNS and Hold are at sign-off's extraction of each stage's
+result (setup at SS, hold at FF), from the stage's report; W22's are
+sign-off's. The times of E23 to E25 and E27 add their scratch route,
+check and finish steps. E23 needed four route attempts (781, 37, 13 and
+4 nets), E24 and E25 one each.
+
+W22 ran without ``RECORD=1``, so its record check compared R6's figures
+with those in ``runs/signoff.csv`` (W20's): it passed 19 of 19, with
+66,470 synthesis cells, setup +5.2 ps at SS, hold +3.0 ps at FF and
+74.07 mW, as W20. W22 ended ``SIGNOFF PASS sru: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults`` with an empty
+pending list (``runs/signoff_w22.txt``). The project's own checks and
+the hand-off views that followed passed 9 of 9 (``signoff: 9 passed, 0
+failed``): the layout check, the clock check with 29 of 29 items (every
+SRAM +25.4 to +39.3 ps ahead at SS and +12.1 to +25.4 ps at FF, as in
+W20), the four-state runs on the RTL and the final netlist, the scan
+flush of all nine chains, the bus table, the views and their check.
+
+R6 repeats R5, whose stages ran at several commits from one build
+folder: every slack, count and picture above is R5's. The three repair
+rounds took 4,049 s (R5: 5,320 s) and the detailed route 7,435 s (R5:
+7,016 s); the cause of these differences was not looked into.
+
+10. Not met and open
+====================
 
 * Finding 3 (one uninterrupted ``make signoff`` from an empty build
-  folder) is not met: R5 continued from its build folder after each of
-  the flow commits 2935b5e, 02cc8b4, d1b120b, 1dcee18, 45c4e30 and
-  8ef3d73.
+  folder) was not met by R5, which continued from its build folder after
+  each of the flow commits 2935b5e, 02cc8b4, d1b120b, 1dcee18, 45c4e30
+  and 8ef3d73; R6 (section 9) meets it.
 * The repair on the routed database needed three rounds on this layout,
   where release 1.0's needed two; on this machine the three rounds, the
-  two clock steps and the final stage took about 1 h 45 min.
+  two clock steps and the final stage took about 1 h 21 min in R6.

@@ -123,13 +123,27 @@ E22    57879d6    3   clock sizing      +5.2      0          3.6    -         0 
 F19    57879d6    3   final, GDS        -         -          -      -         -       65,419
 W20    57879d6    3   sign-off          +5.2      0          3.0    -         0       65,419 (11,752)
 W21    57879d6    3   release sign-off  +5.2      0          3.0    -         0       65,419 (11,752)
+S8     57879d6    3   synthesis         -         -          -      -         -       66,490 cells (Yosys)
+P9     57879d6    3   placement         -47.1     -273       -      -         -       65,419 (10,690)
+C11    57879d6    3   clock tree        -29.2     -190       5.1    -         -       65,419
+G10    57879d6    3   global route      -46.4     -845       9.8    0         -       65,419
+D7     57879d6    3   detailed route    -         -          -      -         0       65,419
+E23    57879d6    3   repair round 1    -19.1     -          3.1    -         0       65,419
+E24    57879d6    3   repair round 2    -6.5      -6.5       3.2    -         0       65,419
+E25    57879d6    3   repair round 3    +5.2      0          3.6    -         0       65,419
+E26    57879d6    3   clock flavours    +5.2      0          3.6    -         -       65,419
+E27    57879d6    3   clock sizing      +5.2      0          3.6    -         0       65,419
+F20    57879d6    3   final, GDS        -         -          -      -         -       65,419
+W22    57879d6    3   sign-off          +5.2      0          3.0    -         0       65,419 (11,752)
+R6     57879d6    3   sign-off          +5.2      0          3.0    0         0       65,419
 =====  =========  ==  ================  ========  =========  =====  ========  ======  ======================
 
 The records of the runs are:
 
 * ``reset_ports.rst``: S7, P8, C9, C10, G9, D6, E15 to E22, F16 to F19,
   W15 to W21 and R5, the mend of the reset fault and the new layout run
-  of its RTL. ``release_1.0.1.rst`` and ``release_1.0.2.rst`` are the
+  of its RTL, and R6 with its stages S8 to W22, the same layout made again
+  in one uninterrupted run. ``release_1.0.1.rst`` and ``release_1.0.2.rst`` are the
   release records.
 
 * ``synthesis_ch.rst``: S1 and S2, the cell counts and the choice of CH.
@@ -282,3 +296,11 @@ The records of the runs are:
   ``make signoff`` with ``RECORD=1`` at 8ef3d73 on F19, and W21 the
   release run at f49e1b9 on the same database; they are the sign-off of
   release 1.0.2 (``release_1.0.2.rst``).
+  R6 is ``make signoff NUM_THREADS=8`` in a clean clone of 2e68c2f (the
+  RTL, flow and configuration of release 1.0.2) with an empty build
+  folder, run once from start to end with no stop or restart; it closes
+  finding 3 of the review of release 1.0. S8 to F20 are its stages, their
+  WNS and Hold taken as for R5's stages (E23 to E27 at sign-off's
+  extraction of each result), and W22 the whole sign-off run that it
+  started on F20. Every figure and both pictures repeat R5's
+  (``reset_ports.rst`` section 9).

@@ -58,6 +58,16 @@ among them), five with nothing to judge
 those of W20 and the project's own checks on F19 unless a row names
 another run, and this paragraph is of commit f49e1b9 and later.
 
+Run R6 made this layout again from an empty build folder in one
+uninterrupted `make signoff NUM_THREADS=8` in a clean clone of 2e68c2f
+(the RTL, flow and configuration of release 1.0.2): the flow to GDS took
+4 h 15 min, its sign-off run W22 ended `SIGNOFF PASS` with 29 checks
+passed (the record of W20's figures among them, 19 of 19), and the
+project's own checks passed 9 of 9; `make` ended after 5 h 3 min with
+exit status 0. Its slacks, counts, clock arrivals and both pictures repeat
+R5's (runs/reset_ports.rst section 9,
+[runs/signoff_w22.txt](runs/signoff_w22.txt)).
+
 Release 1.0.1 (commit 7c448ec, annotated tag `v1.0.1`) has the same RTL
 and is not signed off: its sign-off runs W18 and W19 passed, but the
 project's clock check failed on one item, the SRAM
@@ -139,6 +149,10 @@ Closed at this commit:
 * Timing repair on the routed database keeps the placement parasitics
   source, which avoids the fault of the tool that stopped X9 and E15
   (runs/reset_ports.rst section 5).
+* Finding 3 of the review of v1.0: one uninterrupted `make signoff` from
+  an empty build folder, with each stage's time, is run R6 (2e68c2f,
+  runs/reset_ports.rst section 9), which ended with sign-off and the
+  project's own checks passed.
 * Sign-off: W20 on F19 ends `SIGNOFF PASS` with an empty pending list, and
   the release run W21 ends `SIGNOFF PASS`, 29 checks passed (the record
   of figures among them), five with nothing to judge.
@@ -153,13 +167,9 @@ Closed at this commit:
 
 Open:
 
-* Finding 3 of the review of v1.0, one uninterrupted `make signoff` from
-  an empty build folder with each stage's time, is not met: R5 was
-  continued from its build folder after each flow commit of this work.
-  Its stage times are in runs/reset_ports.rst section 4.
-* The flow from synthesis to the routed database took about 2 h 50 min
-  in R5 on this machine (the detailed route 7,016 s at 37.7 GB), and the
-  repair rounds, the two clock steps and the final stage about 1 h 45 min
+* The flow from synthesis to the routed database took about 2 h 54 min
+  in R6 on this machine (the detailed route 7,435 s at 38.8 GB), and the
+  repair rounds, the two clock steps and the final stage about 1 h 21 min
   more.
 * The grid stage still builds a VDD strap of M8 over each VSS feed row;
   the repair stage moves them (runs/closure.rst section 11).
@@ -233,10 +243,11 @@ run R1 took 2.3 minutes of synthesis, 10 of floorplan, grid and
 placement, 8.6 of the tree stage, 19 of global route, 88 of detailed
 route (12 threads, 36.8 GB), 50 of the repair stage, 23 of its second
 round and 1.2 of the final stage; the whole sign-off run W9 took 24
-minutes on 8 cores and the project's own checks 25 more. R5's stage
-times on this machine are in runs/reset_ports.rst section 4; its
-sign-off run W20 took 25 minutes on 8 cores and the project's own checks
-23 more.
+minutes on 8 cores and the project's own checks 25 more. On this
+machine, run R6 took the whole command from an empty build folder in
+5 h 3 min: 4 h 15 min to GDS, 24 minutes of sign-off run W22 on 8 cores
+and 24 minutes of the project's own checks and views; its stage
+times are in runs/reset_ports.rst section 9.
 
 ## Layout of the repository
 
