@@ -174,9 +174,10 @@ Open:
 * The grid stage still builds a VDD strap of M8 over each VSS feed row;
   the repair stage moves them (runs/closure.rst section 11).
 * CI (`bash .ci/run` in a clean clone with an empty HOME) passed (ci: 7
-  passed, 0 failed) in 1,109 s on 98feb7a on this machine, with a whole
-  flow run beside it, in 1,185 s on dddcebe, and in 1,039 s on 8ef3d73
-  with sign-off run W20 beside it. Later commits change only the README.
+  passed, 0 failed) in 1,158 s on 25ea9ce on this machine, alone, in
+  1,109 s on 98feb7a with a whole flow run beside it, in 1,185 s on
+  dddcebe, and in 1,039 s on 8ef3d73 with sign-off run W20 beside it.
+  Later commits change only the README.
 * The locked limits plan 100,000 cells, twice the 50,000 of the
   requirements, so signoff's size bar lies at 150,000 synthesized cells.
   At the requirements' figure it would lie at 75,000, which the 66,470
@@ -210,9 +211,9 @@ placement with signoff's function checks (lock, design, bench, coverage,
 mutants) beside it on the cores that the flow leaves, `signoff run
 --early` on the placed database, the floorplan and scan check, and the
 proof of mutant 101, and closes with a passed/failed count. `.ci/run`
-calls it. A clean clone of 98feb7a with an empty HOME passed (`ci: 7
-passed, 0 failed`) in 1,109 s on this machine with a whole flow run
-beside it, one of dddcebe in 1,185 s, and one of 8ef3d73 in
+calls it. A clean clone of 25ea9ce with an empty HOME passed (`ci: 7
+passed, 0 failed`) in 1,158 s on this machine, one of 98feb7a in 1,109 s
+with a whole flow run beside it, one of dddcebe in 1,185 s, and one of 8ef3d73 in
 1,039 s with sign-off run W20 beside it; a clean clone of a13f5ad took 1,148 s, the flow through
 placement 1,031 s of it. Earlier
 landings took 883 s to 1,858 s, on machines of other speeds.
